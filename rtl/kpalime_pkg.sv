@@ -1,0 +1,37 @@
+package kpalime_pkg;
+
+  // array sizes
+  localparam int PARTITIONS = 8;
+  localparam int ENGINES = 5;
+  localparam int BLOCKS_PER_BEAT = 4;
+  localparam int BLOCK_BITS = 80;
+  localparam int AMP_BITS = 96;
+  localparam int INDEX_BITS = 48;
+
+  // scan chains: eight a partition, and at the top one for each partition chain, seven of its
+  // own and one for the tck registers
+  localparam int PARTITION_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS + 8;
+
+  // engine slot
+  localparam int SLOT_CYCLES = 10;
+
+  // fixed latencies, input register to output register, in core_clk cycles
+  localparam int ENGINE_TX_LATENCY = 0;
+  localparam int ENGINE_RX_LATENCY = 0;
+  localparam int PARTITION_TX_LATENCY = 0;
+  localparam int PARTITION_RX_LATENCY = 0;
+
+  // table-write targets
+  localparam logic [3:0] TARGET_ROOT = 4'd0;
+  localparam logic [3:0] TARGET_EXACT = 4'd1;
+  localparam logic [3:0] TARGET_BOUNDED = 4'd2;
+  localparam logic [3:0] TARGET_FLOPS = 4'd3;
+
+  // configuration opcodes
+  localparam logic [3:0] OP_NOP = 4'd0;
+  localparam logic [3:0] OP_TABLE_WRITE = 4'd1;
+  localparam logic [3:0] OP_ENGINE_MASK = 4'd2;
+  localparam logic [3:0] OP_TABLES_COMPLETE = 4'd3;
+
+endpackage

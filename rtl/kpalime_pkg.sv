@@ -17,10 +17,14 @@ package kpalime_pkg;
   localparam int SLOT_CYCLES = 10;
 
   // fixed latencies, input register to output register, in core_clk cycles
-  localparam int ENGINE_TX_LATENCY = 0;
-  localparam int ENGINE_RX_LATENCY = 0;
-  localparam int PARTITION_TX_LATENCY = 0;
-  localparam int PARTITION_RX_LATENCY = 0;
+  localparam int ENGINE_TX_LATENCY = 81;
+  localparam int ENGINE_RX_LATENCY = 23;
+  localparam int PARTITION_TX_LATENCY = ENGINE_TX_LATENCY + 1;
+  localparam int PARTITION_RX_LATENCY = ENGINE_RX_LATENCY + 1;
+
+  // pin to pin: pin register, distributor, partition input, partition, collector, pin register
+  localparam int TX_LATENCY = PARTITION_TX_LATENCY + 5;
+  localparam int RX_LATENCY = PARTITION_RX_LATENCY + 5;
 
   // table-write targets
   localparam logic [3:0] TARGET_ROOT = 4'd0;

@@ -1,0 +1,106 @@
+// Every payload, amplitude and handshake port of the top, registered at its pin.
+module pin_registers (
+  input  logic               core_clk,
+  input  logic               north_rst_n,
+  input  logic               south_rst_n,
+  input  logic [1:0]         half_rst_n,
+  input  logic [319:0]       tx_in_data,
+  input  logic               tx_in_valid,
+  input  logic               tx_in_config,
+  output logic               tx_in_ready,
+  output logic [383:0]       tx_out_amp,
+  output logic               tx_out_valid,
+  input  logic [383:0]       rx_in_amp,
+  input  logic               rx_in_valid,
+  output logic [319:0]       rx_out_data,
+  output logic               rx_out_valid,
+  output logic [3:0]         rx_out_error,
+  output logic               beat_taken,
+  output logic               beat_config,
+  output logic [319:0]       beat_data,
+  input  logic               ready_next,
+  output logic               rx_beat_valid,
+  output logic [383:0]       rx_beat_amp,
+  input  logic [3:0]         tx_amp_load,
+  input  logic [3:0][95:0]   tx_amp_next,
+  input  logic               tx_valid_next,
+  input  logic [3:0]         rx_data_load,
+  input  logic [3:0][79:0]   rx_data_next,
+  input  logic [3:0]         rx_error_next,
+  input  logic               rx_valid_next
+);
+
+  // TX input
+  // Ready also drops right after a configuration beat is taken, from the pins themselves, because
+  // the core sees that beat only a cycle later.
+  always_ff @(posedge core_clk) begin
+    if (!north_rst_n) begin
+      tx_in_ready <= 1'b0;
+      beat_taken <= 1'b0;
+    end else begin
+      tx_in_ready <= ready_next && !(tx_in_valid && tx_in_config && tx_in_ready);
+      beat_taken <= tx_in_valid && tx_in_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    beat_config <= tx_in_config;
+    beat_data <= tx_in_data;
+  end
+
+  // RX input
+  always_ff @(posedge core_clk) begin
+    if (!south_rst_n) begin
+      rx_beat_valid <= 1'b0;
+    end else begin
+      rx_beat_valid <= rx_in_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_beat_amp <= rx_in_amp;
+  end
+
+  // TX output
+  always_ff @(posedge core_clk) begin
+    if (!south_rst_n) begin
+      tx_out_valid <= 1'b0;
+    end else begin
+      tx_out_valid <= tx_valid_next;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_tx_out
+    always_ff @(posedge core_clk) begin
+      if (tx_amp_load[k]) begin
+        tx_out_amp[96 * k +: 96] <= tx_amp_next[k];
+      end
+    end
+  end
+
+  // RX output
+  always_ff @(posedge core_clk) begin
+    if (!north_rst_n) begin
+      rx_out_valid <= 1'b0;
+    end else begin
+      rx_out_valid <= rx_valid_next;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_rx_out
+    always_ff @(posedge core_clk) begin
+      if (!half_rst_n[k / 2]) begin
+        rx_out_error[k] <= 1'b0;
+      end else begin
+        rx_out_error[k] <= rx_error_next[k];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rx_data_load[k]) begin
+        rx_out_data[80 * k +: 80] <= rx_data_next[k];
+      end
+    end
+  end
+
+endmodule

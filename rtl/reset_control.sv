@@ -1,0 +1,54 @@
+// core_rst_n enters through the synchronizer at the west end and is carried in registers that
+// follow the floorplan, two to the middle of the die and one to each half, so that every partition
+// and every top unit leaves reset in the same cycle: four registers after the synchronizer each,
+// the partition's own port register being the fourth for the partitions. The middle has three
+// copies of its last register, for the north strip's distributor and pins, the south strip's, and
+// the parser with the BIST pipeline and the RX collector.
+module reset_control (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  output logic       west_rst_n,
+  output logic [2:0] center_rst_n,
+  output logic [1:0] half_rst_n,
+  output logic [7:0] partition_rst_n
+);
+
+  logic       synchronized_rst_n;
+  logic [3:0] west_stage;
+  logic [1:0] trunk_stage;
+  logic       center_stage;
+  logic [2:0] center_leaf;
+  logic [1:0] half_stage;
+  logic [1:0] half_leaf;
+
+  sync_cell u_sync (
+    .clk    (core_clk),
+    .clear_n(core_rst_n),
+    .d      (1'b1),
+    .q      (synchronized_rst_n)
+  );
+
+  // west end, for the BIST sequencer
+  always_ff @(posedge core_clk) begin
+    west_stage <= {west_stage[2:0], synchronized_rst_n};
+  end
+
+  assign west_rst_n = west_stage[3];
+
+  // trunk to the middle, then the halves
+  always_ff @(posedge core_clk) begin
+    trunk_stage <= {trunk_stage[0], synchronized_rst_n};
+    center_stage <= trunk_stage[1];
+    center_leaf <= {3{center_stage}};
+    half_stage <= {2{trunk_stage[1]}};
+    half_leaf <= half_stage;
+  end
+
+  assign center_rst_n = center_leaf;
+  assign half_rst_n = half_leaf;
+
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    assign partition_rst_n[p] = half_stage[p / 4];
+  end
+
+endmodule

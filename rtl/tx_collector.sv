@@ -1,0 +1,42 @@
+// Gathers the amplitude blocks from the partitions' south ports. Both partitions under a block slot
+// finish their blocks in dealing order after the same fixed latency, so at most one of the two has a
+// block in a cycle and all four slots of a beat arrive together.
+module tx_collector (
+  input  logic               core_clk,
+  input  logic [1:0]         half_rst_n,
+  input  logic [7:0]         tx_amp_valid,
+  input  logic [7:0][95:0]   tx_amp_data,
+  output logic [3:0]         tx_amp_load,
+  output logic [3:0][95:0]   tx_amp_next,
+  output logic               tx_valid_next
+);
+
+  logic [3:0] merged_valid;
+
+  // merge per block slot
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!half_rst_n[k / 2]) begin
+        merged_valid[k] <= 1'b0;
+      end else begin
+        merged_valid[k] <= tx_amp_valid[2 * k] || tx_amp_valid[2 * k + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (tx_amp_valid[2 * k]) begin
+        tx_amp_next[k] <= tx_amp_data[2 * k];
+      end else if (tx_amp_valid[2 * k + 1]) begin
+        tx_amp_next[k] <= tx_amp_data[2 * k + 1];
+      end
+    end
+  end
+
+  assign tx_amp_load = merged_valid;
+
+  // beat valid from the slot next to the middle, where the pin is
+  assign tx_valid_next = merged_valid[1];
+
+endmodule

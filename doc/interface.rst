@@ -218,7 +218,9 @@ through a two-stage synchronizer, and the reset is then carried to the partition
 registers. A core reset alone:
 
 * clears every block in flight, with no output for them;
-* drops ``tx_in_ready`` until the reset has reached every partition;
+* drops ``tx_in_ready``, ``tx_out_valid`` and ``rx_out_valid`` as soon as ``core_rst_n`` falls,
+  without waiting for a clock edge, and holds ``tx_in_ready`` low until the reset has
+  reached every partition;
 * leaves the tables invalid, the engine mask at all engines and the counters at zero;
 * leaves the TAP running. STATUS bit 0 reads 1 while the core is in reset.
 * ends a BIST run in progress as aborted (BIST status bit 2 and STATUS bit 4).
@@ -277,5 +279,16 @@ bits     content
 
 A BIST run holds traffic as a table write does, waits until every engine is empty, and
 then runs March C- on each partition's 15 SRAMs in turn, partition 0 first, at core_clk.
-Loading another instruction or resetting the TAP aborts the run. Any run that starts
-leaves the tables invalid, so the host reloads them afterwards.
+Loading another instruction or resetting the TAP aborts the run. Any run that reaches
+the SRAMs leaves the tables invalid, so the host reloads them afterwards. A run aborted
+while it still waits for the engines to empty has touched no SRAM and leaves the tables
+as they were.
+
+Loading BIST again (a new Update-IR) restarts the run, whether it is in progress or has
+finished. A core reset clears the results of a finished run. A BIST instruction loaded
+while the core is in reset, or within about three tck periods after it ends, ends at
+once as aborted by a core reset. STATUS bit 4 is cleared by a new run and by ``trst_n``,
+and kept through Test-Logic-Reset reached with ``tms``.
+
+The instruction register is loaded on the rising edge of ``tck`` that leaves Update-IR.
+``tdo`` is driven low outside Shift-IR and Shift-DR, since the port has no tri-state.

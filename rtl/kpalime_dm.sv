@@ -118,6 +118,8 @@ module kpalime_dm (
   logic [7:0][63:0] cfg_write_data;
   logic [7:0][4:0]  cfg_engine_enable;
   logic [7:0]       cfg_busy;
+  logic             north_released;
+  logic             south_released;
   logic [7:0]       bist_run;
   logic [7:0]       bist_done;
   logic [7:0]       bist_fail;
@@ -128,7 +130,9 @@ module kpalime_dm (
     .west_rst_n     (west_rst_n),
     .center_rst_n   (center_rst_n),
     .half_rst_n     (half_rst_n),
-    .partition_rst_n(partition_rst_n)
+    .partition_rst_n(partition_rst_n),
+    .north_released (north_released),
+    .south_released (south_released)
   );
 
   pin_registers u_pins (
@@ -136,6 +140,8 @@ module kpalime_dm (
     .north_rst_n  (center_rst_n[0]),
     .south_rst_n  (center_rst_n[1]),
     .half_rst_n   (half_rst_n),
+    .north_released(north_released),
+    .south_released(south_released),
     .tx_in_data   (tx_in_data),
     .tx_in_valid  (tx_in_valid),
     .tx_in_config (tx_in_config),

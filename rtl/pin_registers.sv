@@ -4,6 +4,8 @@ module pin_registers (
   input  logic               north_rst_n,
   input  logic               south_rst_n,
   input  logic [1:0]         half_rst_n,
+  input  logic               north_released,
+  input  logic               south_released,
   input  logic [319:0]       tx_in_data,
   input  logic               tx_in_valid,
   input  logic               tx_in_config,
@@ -30,18 +32,27 @@ module pin_registers (
   input  logic               rx_valid_next
 );
 
+  logic ready_register;
+  logic tx_valid_register;
+  logic rx_valid_register;
+
   // TX input
   // Ready also drops right after a configuration beat is taken, from the pins themselves, because
   // the core sees that beat only a cycle later.
   always_ff @(posedge core_clk) begin
     if (!north_rst_n) begin
-      tx_in_ready <= 1'b0;
+      ready_register <= 1'b0;
       beat_taken <= 1'b0;
     end else begin
-      tx_in_ready <= ready_next && !(tx_in_valid && tx_in_config && tx_in_ready);
+      ready_register <= ready_next && !(tx_in_valid && tx_in_config && tx_in_ready);
       beat_taken <= tx_in_valid && tx_in_ready;
     end
   end
+
+  // The synchronous reset reaches the pin registers only some cycles after core_rst_n falls, so
+  // the handshake outputs are also cut by a synchronizer cleared straight from the pin. No beat is
+  // taken or given once the reset is asserted.
+  assign tx_in_ready = ready_register && north_released;
 
   always_ff @(posedge core_clk) begin
     beat_config <= tx_in_config;
@@ -64,11 +75,13 @@ module pin_registers (
   // TX output
   always_ff @(posedge core_clk) begin
     if (!south_rst_n) begin
-      tx_out_valid <= 1'b0;
+      tx_valid_register <= 1'b0;
     end else begin
-      tx_out_valid <= tx_valid_next;
+      tx_valid_register <= tx_valid_next;
     end
   end
+
+  assign tx_out_valid = tx_valid_register && south_released;
 
   for (genvar k = 0; k < 4; k++) begin : g_tx_out
     always_ff @(posedge core_clk) begin
@@ -81,11 +94,13 @@ module pin_registers (
   // RX output
   always_ff @(posedge core_clk) begin
     if (!north_rst_n) begin
-      rx_out_valid <= 1'b0;
+      rx_valid_register <= 1'b0;
     end else begin
-      rx_out_valid <= rx_valid_next;
+      rx_valid_register <= rx_valid_next;
     end
   end
+
+  assign rx_out_valid = rx_valid_register && north_released;
 
   for (genvar k = 0; k < 4; k++) begin : g_rx_out
     always_ff @(posedge core_clk) begin

@@ -10,7 +10,9 @@ module reset_control (
   output logic       west_rst_n,
   output logic [2:0] center_rst_n,
   output logic [1:0] half_rst_n,
-  output logic [7:0] partition_rst_n
+  output logic [7:0] partition_rst_n,
+  output logic       north_released,
+  output logic       south_released
 );
 
   logic       synchronized_rst_n;
@@ -26,6 +28,21 @@ module reset_control (
     .clear_n(core_rst_n),
     .d      (1'b1),
     .q      (synchronized_rst_n)
+  );
+
+  // release flags at the handshake pins in the middle of each edge
+  sync_cell u_north_sync (
+    .clk    (core_clk),
+    .clear_n(core_rst_n),
+    .d      (1'b1),
+    .q      (north_released)
+  );
+
+  sync_cell u_south_sync (
+    .clk    (core_clk),
+    .clear_n(core_rst_n),
+    .d      (1'b1),
+    .q      (south_released)
   );
 
   // west end, for the BIST sequencer

@@ -258,33 +258,19 @@ module shaping_engine (
 
   // Checks for the simulator. No SRAM sees two requests in a cycle: each side reads only in its
   // own parity, and a table write or BIST access never meets a read.
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
     (matcher_root_read | matcher_exact_read | matcher_bounded_read) |-> even_cycle);
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
     (dematcher_root_read | dematcher_exact_read | dematcher_bounded_read) |-> !even_cycle);
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
     maintenance |-> !(root_function_read | exact_function_read | bounded_function_read));
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
     !(cfg_write_valid & bist_active));
 
-  // Every block leaves exactly the specified number of cycles after it came in. These two
-  // registers only feed the assertions.
-  logic [ENGINE_TX_LATENCY-1:0] tx_history;
-  logic [ENGINE_RX_LATENCY-1:0] rx_history;
-
-  always_ff @(posedge engine_clk) begin
-    if (!core_rst_n) begin
-      tx_history <= '0;
-      rx_history <= '0;
-    end else begin
-      tx_history <= {tx_history[ENGINE_TX_LATENCY-2:0], tx_in_valid};
-      rx_history <= {rx_history[ENGINE_RX_LATENCY-2:0], rx_in_valid};
-    end
-  end
-
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
-    tx_out_valid == tx_history[ENGINE_TX_LATENCY-1]);
-  assert property (@(posedge engine_clk) disable iff (!core_rst_n)
-    rx_out_valid == rx_history[ENGINE_RX_LATENCY-1]);
+  // Every block leaves exactly the specified number of cycles after it came in
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+    tx_out_valid == $past(tx_in_valid, ENGINE_TX_LATENCY));
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+    rx_out_valid == $past(rx_in_valid, ENGINE_RX_LATENCY));
 
 endmodule

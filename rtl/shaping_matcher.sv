@@ -90,7 +90,7 @@ module shaping_matcher (
   assign busy = (queue_count != 4'd0) | held | tx_out_valid;
 
   // Eight entries hold the blocks of 81 cycles at one block per slot; a longer latency needs more.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     tx_in_valid |-> (queue_count != 4'(QUEUE_DEPTH)) || complete);
 
   // root split

@@ -223,12 +223,24 @@ module tap_controller (
     end
   end
 
+  // The core's status is in reset too while the core is, so the copy takes the reset values
+  // rather than keeping the last snapshot taken before the reset.
   always_ff @(posedge tck) begin
-    if (copy_enable) begin
+    if (!core_running) begin
+      copy_tables_valid <= 1'b0;
+      copy_rx_overflow <= 1'b0;
+      copy_mask_rejected <= 1'b0;
+      copy_discard_count <= '0;
+    end else if (copy_enable) begin
       copy_tables_valid <= snapshot_tables_valid;
       copy_rx_overflow <= snapshot_rx_overflow;
       copy_mask_rejected <= snapshot_mask_rejected;
       copy_discard_count <= snapshot_discard_count;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (copy_enable) begin
       copy_running <= snapshot_running;
       copy_done <= snapshot_done;
       copy_aborted <= snapshot_aborted;

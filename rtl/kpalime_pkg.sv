@@ -8,9 +8,9 @@ package kpalime_pkg;
   localparam int AMP_BITS = 96;
   localparam int INDEX_BITS = 48;
 
-  // scan chains: eight a partition, and at the top one for each partition chain, seven of its
+  // scan chains: twelve a partition, and at the top one for each partition chain, seven of its
   // own and one for the tck registers
-  localparam int PARTITION_SCAN_CHAINS = 8;
+  localparam int PARTITION_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS + 8;
 
   // engine slot

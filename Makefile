@@ -1,0 +1,217 @@
+# Kpalime-DM: model, testbench, synthesis, layout and sign-off runs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.SECONDARY:
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIGNOFF ?= signoff
+VERILATOR ?= verilator
+BUILD := build
+FLOW_CORES ?= 4
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+PARTITION := shaping_partition
+TOP := kpalime_dm
+LEVELS := $(PARTITION) $(TOP)
+
+# sources, as the levels' design files list them
+json_value = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+PARTITION_FILES := $(call json_value,designs/$(PARTITION).json,files)
+TOP_FILES := $(call json_value,design.json,files)
+BENCH_TOP := $(call json_value,design.json,bench top)
+BENCH_FILES := $(call json_value,design.json,bench files)
+SIM_MODELS := rtl/sim/fakeram_256x64.sv rtl/sim/fakeram7_128x64.sv rtl/sim/icg_cell.sv
+
+# SRAM views without their power groups, for synthesis and sign-off
+SRAMS := fakeram_256x64 fakeram7_128x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/synth/macros/$(sram).lib)
+
+# The partition's timing views, once its flow has written them. Until then the top is synthesized
+# with the partition as a black box, whose ports synthesis times by a share of the period.
+FLOW_WORK ?= $(BUILD)/flow
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+PARTITION_SLOW_VIEW := $(wildcard $(call flow_results,$(PARTITION))/$(PARTITION)_slow.lib)
+
+.PHONY: all ci model-test bench synth synth-partition synth-top sram-libs signoff-checks early views-partition FORCE
+all: synth
+
+# A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only when they
+# change, so a stage is redone when the content of its inputs changes, whatever their dates.
+# stamp(file, inputs, settings)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) /dev/null; echo '$(strip $(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(BUILD):
+	mkdir -p $@
+
+# reference model
+model-test:
+	$(PYTHON) model/test_shaping_model.py
+
+# our own Verilator build of the testbench, and every run of tb/runs.txt
+BENCH_DIR := $(BUILD)/bench
+BENCH_SOURCES := $(TOP_FILES) $(SIM_MODELS) $(BENCH_FILES)
+
+$(BENCH_DIR)/inputs.sha: FORCE | $(BUILD)
+	$(call stamp,$@,$(BENCH_SOURCES),$(VERILATOR) $(BENCH_TOP))
+
+$(BENCH_DIR)/$(BENCH_TOP): $(BENCH_DIR)/inputs.sha
+	$(VERILATOR) --binary --timing -j $(FLOW_CORES) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/$(BENCH_TOP)
+	@passed=0; failed=0; number=0; \
+	while read -r plusargs; do \
+	  [[ -z "$$plusargs" || "$$plusargs" == \#* ]] && continue; \
+	  number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
+	  timeout 600 $(BENCH_DIR)/$(BENCH_TOP) $$plusargs +period_ns=0.709 > $$log 2>&1; \
+	  if [[ "$$(grep -v '^- ' $$log | tail -n 1)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    passed=$$((passed + 1)); echo "pass $$plusargs"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$plusargs ($$log)"; \
+	  fi; \
+	done < tb/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$number -gt 0 && $$failed -eq 0 ]]
+
+# SRAM views
+sram-libs: $(SRAM_LIBS)
+
+$(BUILD)/synth/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/scripts/strip_sram_power.py | $(BUILD)
+	$(PYTHON) flow/scripts/strip_sram_power.py $< $@
+
+# synthesis
+synth: synth-partition synth-top
+synth-partition: $(BUILD)/synth/$(PARTITION)/$(PARTITION).v
+synth-top: $(BUILD)/synth/$(TOP)/$(TOP).v
+
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIBS)
+
+$(BUILD)/synth/$(PARTITION)/inputs.sha: FORCE | $(SRAM_LIBS)
+	$(call stamp,$@,$(PARTITION_FILES) constraints/$(PARTITION).sdc $(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(PARTITION)/$(PARTITION).v: $(BUILD)/synth/$(PARTITION)/inputs.sha
+	$(call synthesize,$(PARTITION),$(@D),$(PARTITION_FILES),,$(SRAM_LIBS),constraints/$(PARTITION).sdc)
+	mv $(@D)/netlist.v $@
+
+$(BUILD)/synth/$(TOP)/inputs.sha: FORCE | $(SRAM_LIBS)
+	$(call stamp,$@,$(TOP_FILES) constraints/$(TOP).sdc $(SYNTH_INPUTS) $(PARTITION_SLOW_VIEW),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(TOP)/$(TOP).v: $(BUILD)/synth/$(TOP)/inputs.sha
+	$(call synthesize,$(TOP),$(@D),$(TOP_FILES),$(if $(PARTITION_SLOW_VIEW),,$(PARTITION)),$(SRAM_LIBS) $(PARTITION_SLOW_VIEW),constraints/$(TOP).sdc)
+	mv $(@D)/netlist.v $@
+
+# Layout, by the stock flow with the settings and hooks in flow/DESIGN. A stage's stamp holds the
+# netlist, the constraints, the flow's scripts (and at the top the partition's views), and the
+# stamp of the stage before, so any change redoes the stages from the floorplan on.
+FLOW_STAGES := floorplan place cts route finish
+PARTITION_VIEWS = $(wildcard $(addprefix $(call flow_results,$(PARTITION))/,$(PARTITION).lef $(PARTITION)_*.lib 6_final.gds))
+flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
+  $(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*)) $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
+flow_run = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)/$(1)) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/$(1).v) NUM_CORES=$(FLOW_CORES)
+
+# flow_stage(stage, stage before)
+define flow_stage
+$(FLOW_WORK)/%/stamps/$(1).sha: $(if $(2),$(FLOW_WORK)/%/stamps/$(2).done,$$$$(BUILD)/synth/$$$$*/$$$$*.v) FORCE
+	$$(call stamp,$$@,$$(call flow_inputs,$$*) $(if $(2),$$<),$(1) $$(FLOW_SETTINGS))
+
+$(FLOW_WORK)/%/stamps/$(1).done: $(FLOW_WORK)/%/stamps/$(1).sha
+	rm -f $$@
+	$$(call flow_run,$$*) clean_$(1) > /dev/null
+	$$(call flow_run,$$*) $(1) 2>&1 | tail -n 20
+	cp $$< $$@
+
+$(1)-partition: $(FLOW_WORK)/$(PARTITION)/stamps/$(1).done
+$(1)-top: $(FLOW_WORK)/$(TOP)/stamps/$(1).done
+.PHONY: $(1)-partition $(1)-top
+endef
+$(eval $(call flow_stage,floorplan,))
+$(eval $(call flow_stage,place,floorplan))
+$(eval $(call flow_stage,cts,place))
+$(eval $(call flow_stage,route,cts))
+$(eval $(call flow_stage,finish,route))
+gds-partition: finish-partition
+gds-top: finish-top
+.PHONY: gds-partition gds-top
+
+# The partition's timing views, in one session a corner, by the flow's own view script, from the
+# layout of VIEW_STAGE: the finished one, or an earlier one while the partition goes no further.
+VIEW_CORNERS := slow fast typ
+VIEW_STAGE ?= finish
+view_source_place := 3_place
+view_source_cts := 4_cts
+view_source_route := 5_route
+view_source_finish := 6_final
+views-partition: $(FLOW_WORK)/$(PARTITION)/stamps/views.done
+
+$(FLOW_WORK)/$(PARTITION)/stamps/views.sha: $(FLOW_WORK)/$(PARTITION)/stamps/$(VIEW_STAGE).done FORCE
+	$(call stamp,$@,$< flow/scripts/write_views.tcl constraints/$(PARTITION).sdc,$(VIEW_STAGE) $(VIEW_CORNERS))
+
+$(FLOW_WORK)/$(PARTITION)/stamps/views.done: $(FLOW_WORK)/$(PARTITION)/stamps/views.sha
+	rm -f $@
+	for corner in $(VIEW_CORNERS); do \
+	  $(call flow_run,$(PARTITION)) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    VIEW_SOURCE=$(view_source_$(VIEW_STAGE)) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    | tail -n 3 || exit 1; \
+	done
+	cp $< $@
+
+# The early sign-off run reads a level's placed layout, which the flow writes as DEF after
+# placement. Before a level is placed, its synthesized netlist stands in.
+placed_def = $(call flow_results,$(1))/3_place.def
+early_input = $(if $(wildcard $(FLOW_WORK)/$(1)/stamps/place.done),$(call placed_def,$(1)),$(BUILD)/synth/$(1)/$(1).v)
+
+# sign-off runs of our own, never a whole one
+signoff-checks: | $(BUILD)
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$$level || exit 1; \
+	done
+
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%: FORCE
+	$(if $(wildcard $(FLOW_WORK)/$*/stamps/place.done),,$(MAKE) --no-print-directory $(BUILD)/synth/$*/$*.v)
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$*.early
+
+# Continuous integration. The flow takes each level as far as it goes, and must reach the stage
+# that CI_REACH names for that level. Every other step must pass.
+CI_REACH_$(PARTITION) ?= floorplan
+CI_REACH_$(TOP) ?= floorplan
+FLOORPLAN_CHECK ?= flow/check_floorplan.py
+
+ci: | $(BUILD)
+	$(MAKE) --no-print-directory tools-present
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory flow-reach-$(PARTITION)
+	reached=$$(cat $(FLOW_WORK)/$(PARTITION)/stamps/reached); \
+	if [[ $$reached != synth && $$reached != floorplan ]]; then \
+	  $(MAKE) --no-print-directory views-partition VIEW_STAGE=$$reached && $(MAKE) --no-print-directory synth-top; \
+	fi
+	$(MAKE) --no-print-directory flow-reach-$(TOP)
+	$(MAKE) --no-print-directory early
+	$(PYTHON) $(FLOORPLAN_CHECK)
+
+flow-reach-%: FORCE
+	@mkdir -p $(FLOW_WORK)/$*/stamps; \
+	reached=synth; \
+	for stage in $(FLOW_STAGES); do \
+	  $(MAKE) --no-print-directory $(FLOW_WORK)/$*/stamps/$$stage.done || break; \
+	  reached=$$stage; \
+	done; \
+	echo $$reached > $(FLOW_WORK)/$*/stamps/reached; \
+	echo "$*: the flow reached $$reached, and must reach $(CI_REACH_$*)"; \
+	order=" synth $(FLOW_STAGES) "; \
+	later=" $${order#* $(CI_REACH_$*) } "; \
+	[[ $$reached == $(CI_REACH_$*) || "$$later" == *" $$reached "* ]]
+
+FORCE:

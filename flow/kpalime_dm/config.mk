@@ -1,0 +1,75 @@
+# Kpalime-DM top level, eight partitions in a row
+export REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(REPO_ROOT)/flow/scripts
+include $(REPO_ROOT)/flow/power_interface.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = kpalime_dm
+export DESIGN_NICKNAME = kpalime_dm
+export WORK_HOME ?= $(REPO_ROOT)/build/flow/kpalime_dm
+export NUM_CORES ?= 4
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(REPO_ROOT)/build/synth/kpalime_dm/kpalime_dm.v
+export SDC_FILE = $(REPO_ROOT)/constraints/kpalime_dm.sdc
+
+# The partition's abstract and timing views, written by its own flow from its placed or
+# routed layout
+export PARTITION_RESULTS ?= $(REPO_ROOT)/build/flow/shaping_partition/results/asap7/shaping_partition/base
+export PARTITION_LEF ?= $(PARTITION_RESULTS)/shaping_partition.lef
+
+# libraries
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_RESULTS)/shaping_partition_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_RESULTS)/shaping_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_RESULTS)/shaping_partition_fast.lib
+
+# Floorplan. The partition's die is 218.16 x 142.56 um. Eight in a row with channels of
+# 8.64 um (four of the partition's strap pitches, under the 12 um allowed) take
+# 8 x 218.16 + 7 x 8.64 = 1,805.76 um, and 10.8 um at each end keeps the row off the die's
+# edge, so the die is 1,827.36 um wide. The row sits on 60 rows of south strip (16.2 um) for
+# the TX collector and RX input stage, with 80 rows of north strip (21.6 um) above it for the
+# pin registers, the parser and the distributors, and one row pitch of margin all round, so
+# the die is 16.2 + 142.56 + 21.6 + 2 x 1.08 = 182.52 um tall (10.0 to 1). The channels and
+# both ends of the row get no rows, so no cell stands there.
+export DIE_AREA = 0 0 1827.36 182.52
+export CORE_AREA = 1.08 1.08 1826.28 181.44
+export PARTITION_CHANNEL = 8.64
+
+# pins, partitions, keep-outs and grid
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_top.tcl
+export MACRO_ROWS_HALO_X = 10.8
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/landing_stacks.tcl
+export BUMP_PITCH = 50.0
+export BUMP_STRAPS = 5
+export BUMP_STRAP_WIDTH = 1.6
+export BUMP_STRAP_PITCH = 4.0
+export STRIP_STRAP_WIDTH = 0.216
+export STRIP_STRAP_PITCH = 5.4
+
+# Scan. Each partition's chains run through the top on their own ports, the first ones. The
+# top's own core flops share the scan ports after them, but for the last, which the TAP's tck
+# flops take.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_OWN_CHAIN_CLOCKS = tck
+export SCAN_CHAIN_LIMIT = 2000
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# routing layers, with M8 and M9 for the supply alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

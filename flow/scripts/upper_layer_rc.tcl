@@ -1,0 +1,3 @@
+# M8 and M9 resistance from the extraction rules, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03

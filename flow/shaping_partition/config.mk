@@ -1,0 +1,70 @@
+# Shaping partition, hardened eight times under the top
+export REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(REPO_ROOT)/flow/scripts
+
+include $(REPO_ROOT)/flow/power_interface.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = shaping_partition
+export DESIGN_NICKNAME = shaping_partition
+export WORK_HOME ?= $(REPO_ROOT)/build/flow/shaping_partition
+export NUM_CORES ?= 4
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(REPO_ROOT)/build/synth/shaping_partition/shaping_partition.v
+export SDC_FILE = $(REPO_ROOT)/constraints/shaping_partition.sdc
+
+# libraries
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SRAM_LIB_FILES ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB_FILES)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB_FILES)
+
+# Floorplan. The first synthesis gives 13,805 um2 of standard cells (88,309 cells, 20,115 of
+# them flops, by the kit's LEF sizes). At the starting utilization of 62% they need
+# 13,805 / 0.62 = 22,266 um2 of rows. The 15 SRAMs take 5 x 16.72 x 85.2 = 7,123 um2 and their
+# 1.08 um row halos about 720 um2 more, so the core needs 30,109 um2. Its height is chosen so
+# that eight partitions in a row under the top's strips make an outline of 10 to 1, which is
+# 10 h^2 + 322 h = 8 x 30,109 for the core height h with the top's margins, or h = 140 um. We
+# take 520 rows (140.4 um), which leaves 27.6 um above and below the 85.2 um SRAM columns for
+# the port registers, and 30,109 / 140.4 = 214.5 um of width, rounded up to 100 supply strap
+# pitches of 2.16 um (216.0 um). That gives 22,483 um2 of rows and a starting utilization of
+# 61.4%. One row pitch of margin on every side makes a die of 218.16 x 142.56 um.
+export DIE_AREA = 0 0 218.16 142.56
+export CORE_AREA = 1.08 1.08 217.08 141.48
+
+# pins, macros, keep-outs and grid
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_partition.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_partition.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/landing_pins.tcl
+export PARTITION_STRAP_WIDTH = 0.216
+export PARTITION_STRAP_SPACING = 0.84
+export PARTITION_STRAP_PITCH = 2.16
+export PARTITION_STRAP_OFFSET = 0.612
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 2000
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

@@ -170,3 +170,175 @@ Vt
 ~~
 
 SLVT cells may be at most 28% of instances.
+
+Engine
+------
+
+An engine takes one TX block and one RX block every 10 cycles and has a fixed latency in
+each direction, independent of the data: 81 cycles for TX and 23 for RX, from the cycle
+in which the block is at the engine's input to the cycle in which its result is at the
+engine's output. Fixed latency is what lets the top restore order without reorder
+buffers.
+
+SRAM ports are shared by the parity of an engine-local cycle counter. The matcher reads
+every SRAM only in even cycles and the dematcher only in odd ones. A block that arrives
+on the wrong parity waits one cycle, and a block that did not wait is held one cycle at
+the output. Table writes and BIST reach the SRAMs only while the engine is empty.
+Assertions in the engine check that no SRAM sees two requests in one cycle and that
+every block leaves exactly one latency after it came in.
+
+Matcher schedule
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the block is at the engine's input, and s is the first
+even engine cycle after it (1 or 2).
+
+================================  ==========================================================
+cycles                            work
+================================  ==========================================================
+s, s+2, s+4, s+6                  root search reads (word 8, then 4 or 12, and so on). Each
+                                  word is registered in the next cycle, less the index, and
+                                  compared in the cycle after to choose the next address
+s+8                               read of the divisor M_16(22 - x), word 16 + x
+s+9                               one of three root dividers loads (they take blocks in turn)
+s+10 to s+34                      root division, 25 steps of one quotient bit
+s+34 to s+44                      level 2: SRAM A search (4 steps) and SRAM B search (5 steps)
+s+43 to s+59                      level-2 dividers, 13 steps each, two for each half in turn
+s+57 to s+66                      level 3, two passes a node, then its divider
+s+67 to s+78                      level 4, one node a cycle, and level 5 with the write of
+                                  four levels at a time
+s+79 or s+80                      ``tx_out_valid``, cycle 81 either way
+================================  ==========================================================
+
+At most nine blocks are in flight in the matcher. The root divider takes 25 cycles, so
+three dividers take blocks in turn, and level 2 runs three slots behind the root. This
+is the stage depth that review item R14 asked for.
+
+Dematcher schedule
+~~~~~~~~~~~~~~~~~~
+
+Steps count from an aligned start, one step a cycle, and all SRAM reads fall on odd
+engine cycles.
+
+=============  ================================================================
+step           work
+=============  ================================================================
+1 to 2         oct, half and total energies, the bounds of the last oct and quad,
+               and the energy flags
+2 to 11        exact quads through a three-stage pipeline, the bounded quad serially
+3 to 13        four oct lanes fetch, multiply and add their terms
+10, 12, 14     reads of SRAM A and root word x, of SRAM B, and of root word 16 + x
+               (none for a flagged block)
+12 to 20       multiply-accumulate, 25 x 8 bits a step: level 2, then the root
+21 or 22       top bits resolved, the 2^48 flag checked, ``rx_out_valid``
+=============  ================================================================
+
+The dematcher makes no SRAM read outside the stored ranges, because a block whose
+energies are flagged skips its reads.
+
+Partition
+---------
+
+The partition receives each block with the number of the engine that the top's
+distributor chose for it, so its dealing is a demultiplexer behind a register. Each
+engine's results come back in dealing order, because every engine has the same latency,
+and the partition merges them into one output register each way. Its latency is one
+cycle more than the engine's (82 TX, 24 RX).
+
+The partition's BIST controller runs March C- on its 15 SRAMs in parallel through the
+engines' BIST ports, and compares every read with the expected word. It is started and
+read by a level protocol: the top raises ``bist_run``, and the controller raises
+``bist_done`` with ``bist_fail`` valid. Dropping ``bist_run`` aborts a run or clears the
+result.
+
+Top
+---
+
+=====================  =============================================================
+unit                   job
+=====================  =============================================================
+pin registers          every payload, amplitude and handshake port registered at its
+                       pin
+config parser          carries out the four commands of a configuration beat, drains
+                       the engines before table writes and broadcasts them
+TX distributor         counts beats, deals block k of beat b to partition
+                       2k + (b mod 2), chooses the engine, and computes ``tx_in_ready``
+TX collector           gathers the four amplitude blocks of each beat
+RX distributor         deals RX blocks the same way, or drops them as tokens
+RX collector           gathers the four results of each beat, zero with the error flag
+                       for a token
+power control          one root clock gate and one SRAM enable a partition
+reset control          core_rst_n synchronizer and its registers to every unit
+TAP, BIST sequencer    1149.1 TAP, and the core-side sequencing of BIST
+=====================  =============================================================
+
+Every block slot of the pins feeds only the two partitions beneath it, so the data
+buses never run more than about a quarter of the die. The handshake pins, the distributors' engine slots and the parser sit in the middle of
+the die. Table writes, enables, BIST levels and resets reach the partitions through a
+register at each half and then one at each quarter of the die, so that no hop spans more
+than about 450 um, and every reset is five registers deep after its synchronizer, the
+partition's own port register being the fifth. The pin-to-pin latency is 87 cycles for TX and 29 for RX.
+
+Ready
+~~~~~
+
+``tx_in_ready`` is driven from a register at its pin. It is computed in the middle of
+the die from a copy of every engine's 10-cycle slot: a count for each engine, the first
+and second enabled engine that each partition would take next in round-robin order, and
+the class (b mod 2) of the next payload beat to be dealt. The core sees a beat one
+cycle after it is taken, so ready for the next cycle has to cover two beats that the
+core has not seen, the one that may be taken now and the one that ready would admit.
+Ready goes high only if, whether or not the beat now is taken, every partition that
+either beat would reach has its engine free in the cycle the beat is dealt. With all
+engines enabled, every slot ends exactly when the next block for that engine arrives,
+so a beat is taken every cycle. With two engines a partition, ready paces the source to
+40% of the beats.
+
+Because the synchronous reset reaches the pin registers only some cycles after
+``core_rst_n`` falls, the handshake outputs are also cut by synchronizers cleared
+straight from the pin, so no beat is taken or given once the reset is asserted.
+
+Crossings
+~~~~~~~~~
+
+=================================  ============  ==============================================
+signal                             scheme        reason
+=================================  ============  ==============================================
+BIST request, tck to core_clk      synchronizer  a level held at least one tck period
+BIST restart token                 synchronizer  toggles once for each Update-IR with BIST
+status snapshot request            synchronizer  a handshake toggle, one change a round
+status snapshot acknowledge        synchronizer  a handshake toggle
+status snapshot, 40 bits           qualified     held steady from one acknowledge to the
+                                                 next, copied only after the acknowledge has
+                                                 passed its synchronizer
+core_rst_n                         reset         asserted asynchronously, released through two
+                                                 stages
+core_rst_n into the TAP flag       other         keeps a core reset shorter than a tck period
+trst_n                             other         resets the TAP on assertion and release, and
+                                                 tms high holds its state at release
+=================================  ============  ==============================================
+
+The discard count crosses inside the snapshot rather than as a Gray count, because a
+reset moves it to zero in one step, which Gray coding does not cover.
+
+Size
+----
+
+The first synthesis, at the slow corner with all three thresholds, gave 88,309 cells
+for the partition (20,115 flops) and 13,516 for the top with the partitions as black
+boxes. With high effort the partition is 85,016 cells (20,850 flops, of which 6,880 um2
+of 20,542 um2 is SRAM) and the top 12,634 cells. The plan's estimate of 39,000 a
+partition assumed an engine of about 7,000 cells. The engine came out at about 18,800
+cells, mainly because levels 3 and 4 compute their cumulative counts from the flop
+tables with many small products in each 10-cycle slot (about 6,500 cells), the
+dematcher rebuilds levels 3 to 5 the same way (about 5,700 cells), and the flop tables
+themselves take about 2,200 cells an engine. The whole design is therefore about
+693,000 cells, against the 340,000 planned. Both levels stay within the specification's
+size ceilings (78,000 and 56,000 planned cells, with 1.5 times that allowed). A
+time-multiplexed level 3 was tried and saved about 1,100 cells an engine at a cost of
+22 ps, which did not pay.
+
+The scan chains follow from the flop count. At most 2,000 flops a chain, 20,850 flops a
+partition need at least 11 chains, so the partition has 12 (about 1,740 flops each).
+The top has one chain for each partition chain, seven of its own and one for the tck
+registers, 104 in all.

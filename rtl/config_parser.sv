@@ -1,13 +1,14 @@
 // Carries out the four commands of a configuration beat in slot order while tx_in_ready is held
 // low. A table write first holds traffic and waits for every engine to be empty, then goes out on
-// the broadcast, which a register in the middle and one at each half of the die take to all eight
-// partitions. The engine mask is kept here, and a mask that leaves a partition without an engine
-// is refused. The beat ends, and "tables complete" takes effect, only once the broadcast has
+// the broadcast, which a register in the middle, one at each half and one at each quarter of the
+// die take to all eight partitions. The engine mask is kept here, and a mask that leaves a
+// partition without an engine is refused. The beat ends, and "tables complete" takes effect, only once the broadcast has
 // delivered everything sent before it.
 module config_parser (
   input  logic                core_clk,
   input  logic                center_rst_n,
   input  logic [1:0]          half_rst_n,
+  input  logic [3:0]          quarter_rst_n,
   input  logic                config_taken,
   input  logic [1:0]          config_capture,
   input  logic [319:0]        beat_held,
@@ -20,25 +21,25 @@ module config_parser (
   output logic                all_empty,
   output logic                tables_valid,
   output logic [39:0]         engine_mask,
-  output logic                mask_changed,
+  output logic                mask_loaded,
   output logic                mask_rejected,
   output logic [7:0]          cfg_write_valid,
   output logic [7:0][3:0]     cfg_write_target,
   output logic [7:0][7:0]     cfg_write_addr,
   output logic [7:0][63:0]    cfg_write_data,
   output logic [7:0][4:0]     cfg_engine_enable,
-  output logic [1:0]          cfg_presented
+  output logic [3:0]          cfg_presented
 );
 
   import kpalime_pkg::*;
 
-  // The last block dealt before the hold shows in busy_any six cycles later (dealing, half stage,
-  // partition input, partition busy, busy tree of two).
-  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+  // The last block dealt before the hold shows in busy_any seven cycles later (dealing, partition
+  // stage, partition input, partition busy, busy tree of three).
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
 
-  // A write reaches the partitions' input registers three cycles after it is issued, and the
+  // A write reaches the partitions' input registers four cycles after it is issued, and the
   // engines a cycle later.
-  localparam logic [2:0] FLUSH_CYCLES = 3'd4;
+  localparam logic [2:0] FLUSH_CYCLES = 3'd5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -57,6 +58,7 @@ module config_parser (
   logic            table_hold;
   logic [2:0]      drain_count;
   logic [2:0]      flush_count;
+  logic [3:0]      busy_quarter;
   logic [1:0]      busy_half;
   logic            busy_any;
   logic            drained;
@@ -73,7 +75,10 @@ module config_parser (
   logic [1:0]      half_write;
   logic [1:0]      half_mask;
   logic [1:0][75:0] half_command;
-  logic [1:0][19:0] half_enable;
+  logic [3:0]      quarter_write;
+  logic [3:0]      quarter_mask;
+  logic [3:0][75:0] quarter_command;
+  logic [3:0][9:0] quarter_enable;
 
   // command capture
   // Whether a mask command leaves every partition an engine is found while the beat is captured,
@@ -124,11 +129,21 @@ module config_parser (
   end
 
   always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (!quarter_rst_n[q]) begin
+        busy_quarter[q] <= 1'b0;
+      end else begin
+        busy_quarter[q] <= |partition_busy[2 * q +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (!half_rst_n[h]) begin
         busy_half[h] <= 1'b0;
       end else begin
-        busy_half[h] <= |partition_busy[4 * h +: 4];
+        busy_half[h] <= |busy_quarter[2 * h +: 2];
       end
     end
   end
@@ -255,34 +270,55 @@ module config_parser (
       if (!half_rst_n[h]) begin
         half_write[h] <= 1'b0;
         half_mask[h] <= 1'b0;
-        half_enable[h] <= '1;
       end else begin
         half_write[h] <= root_write;
         half_mask[h] <= root_mask;
-        if (root_mask) begin
-          half_enable[h] <= root_command[20 * h +: 20];
-        end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (root_write) begin
+      if (root_write || root_mask) begin
         half_command[h] <= root_command;
       end
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign cfg_write_valid[p] = half_write[p / 4];
-    assign cfg_write_target[p] = half_command[p / 4][75:72];
-    assign cfg_write_addr[p] = half_command[p / 4][71:64];
-    assign cfg_write_data[p] = half_command[p / 4][63:0];
-    assign cfg_engine_enable[p] = half_enable[p / 4][5 * (p % 4) +: 5];
+  // broadcast quarters
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (!quarter_rst_n[q]) begin
+        quarter_write[q] <= 1'b0;
+        quarter_mask[q] <= 1'b0;
+        quarter_enable[q] <= '1;
+      end else begin
+        quarter_write[q] <= half_write[q / 2];
+        quarter_mask[q] <= half_mask[q / 2];
+        if (half_mask[q / 2]) begin
+          quarter_enable[q] <= half_command[q / 2][10 * q +: 10];
+        end
+      end
+    end
   end
 
-  assign cfg_presented = half_write | half_mask;
-  assign mask_changed = root_mask;
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (half_write[q / 2]) begin
+        quarter_command[q] <= half_command[q / 2];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    assign cfg_write_valid[p] = quarter_write[p / 2];
+    assign cfg_write_target[p] = quarter_command[p / 2][75:72];
+    assign cfg_write_addr[p] = quarter_command[p / 2][71:64];
+    assign cfg_write_data[p] = quarter_command[p / 2][63:0];
+    assign cfg_engine_enable[p] = quarter_enable[p / 2][5 * (p % 2) +: 5];
+  end
+
+  assign cfg_presented = quarter_write | quarter_mask;
+  assign mask_loaded = root_mask;
 
 endmodule

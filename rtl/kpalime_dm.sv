@@ -1,8 +1,9 @@
 // Kpalime-DM top: eight shaping partitions in a row under the top's north and south strips. The
 // handshake pins, the distributors' engine slots and the configuration parser sit in the middle of
 // the die, each 80-bit block slot of the pins feeds the two partitions beneath it, and everything
-// that runs further (decisions, table writes, enables, resets and BIST levels) is registered at each
-// half of the die. The TAP and the BIST sequencer sit at the west end with the clock and reset pins.
+// that runs further is registered on the way: the dealing decisions once for each partition, and
+// table writes, enables, resets and BIST levels at each half and again at each quarter of the die.
+// The TAP and the BIST sequencer sit at the west end with the clock and reset pins.
 module kpalime_dm (
   input  logic [319:0] tx_in_data,
   input  logic         tx_in_valid,
@@ -34,11 +35,13 @@ module kpalime_dm (
   logic       west_rst_n;
   logic [2:0] center_rst_n;
   logic [1:0] half_rst_n;
+  logic [3:0] quarter_rst_n;
   logic [7:0] partition_rst_n;
 
   // pin registers
-  logic             beat_taken;
-  logic             beat_config;
+  logic             payload_taken;
+  logic             config_taken;
+  logic [3:0]       slot_taken;
   logic [319:0]     beat_data;
   logic             ready_next;
   logic             rx_beat_valid;
@@ -52,7 +55,6 @@ module kpalime_dm (
   logic             rx_valid_next;
 
   // distributors and parser
-  logic         config_taken;
   logic [1:0]   config_capture;
   logic [319:0] beat_held;
   logic         config_busy;
@@ -61,11 +63,11 @@ module kpalime_dm (
   logic         all_empty;
   logic         tables_valid;
   logic [39:0]  engine_mask;
-  logic         mask_changed;
+  logic         mask_loaded;
   logic         mask_rejected;
   logic         rx_overflow;
   logic [15:0]  discard_count;
-  logic [1:0]   cfg_presented;
+  logic [3:0]   cfg_presented;
 
   // BIST and status
   logic         bist_hold;
@@ -130,6 +132,7 @@ module kpalime_dm (
     .west_rst_n     (west_rst_n),
     .center_rst_n   (center_rst_n),
     .half_rst_n     (half_rst_n),
+    .quarter_rst_n  (quarter_rst_n),
     .partition_rst_n(partition_rst_n),
     .north_released (north_released),
     .south_released (south_released)
@@ -139,7 +142,7 @@ module kpalime_dm (
     .core_clk     (core_clk),
     .north_rst_n  (center_rst_n[0]),
     .south_rst_n  (center_rst_n[1]),
-    .half_rst_n   (half_rst_n),
+    .quarter_rst_n(quarter_rst_n),
     .north_released(north_released),
     .south_released(south_released),
     .tx_in_data   (tx_in_data),
@@ -153,8 +156,9 @@ module kpalime_dm (
     .rx_out_data  (rx_out_data),
     .rx_out_valid (rx_out_valid),
     .rx_out_error (rx_out_error),
-    .beat_taken   (beat_taken),
-    .beat_config  (beat_config),
+    .payload_taken(payload_taken),
+    .config_taken (config_taken),
+    .slot_taken   (slot_taken),
     .beat_data    (beat_data),
     .ready_next   (ready_next),
     .rx_beat_valid(rx_beat_valid),
@@ -172,8 +176,10 @@ module kpalime_dm (
     .core_clk       (core_clk),
     .center_rst_n   (center_rst_n[0]),
     .half_rst_n     (half_rst_n),
-    .beat_taken     (beat_taken),
-    .beat_config    (beat_config),
+    .quarter_rst_n  (quarter_rst_n),
+    .payload_taken  (payload_taken),
+    .config_taken   (config_taken),
+    .slot_taken     (slot_taken),
     .beat_data      (beat_data),
     .ready          (tx_in_ready),
     .ready_next     (ready_next),
@@ -181,7 +187,6 @@ module kpalime_dm (
     .config_busy    (config_busy),
     .hold           (hold),
     .engine_mask    (engine_mask),
-    .config_taken   (config_taken),
     .config_capture (config_capture),
     .beat_held      (beat_held),
     .discard_count  (discard_count),
@@ -193,12 +198,12 @@ module kpalime_dm (
   rx_distributor u_rx_distributor (
     .core_clk     (core_clk),
     .center_rst_n (center_rst_n[1]),
-    .half_rst_n   (half_rst_n),
+    .quarter_rst_n(quarter_rst_n),
     .beat_valid   (rx_beat_valid),
     .beat_amp     (rx_beat_amp),
     .allow        (allow),
     .engine_mask  (engine_mask),
-    .mask_changed (mask_changed),
+    .mask_loaded  (mask_loaded),
     .overflow     (rx_overflow),
     .rx_amp_valid (rx_amp_valid),
     .rx_amp_engine(rx_amp_engine),
@@ -209,6 +214,7 @@ module kpalime_dm (
     .core_clk         (core_clk),
     .center_rst_n     (center_rst_n[2]),
     .half_rst_n       (half_rst_n),
+    .quarter_rst_n    (quarter_rst_n),
     .config_taken     (config_taken),
     .config_capture   (config_capture),
     .beat_held        (beat_held),
@@ -221,7 +227,7 @@ module kpalime_dm (
     .all_empty        (all_empty),
     .tables_valid     (tables_valid),
     .engine_mask      (engine_mask),
-    .mask_changed     (mask_changed),
+    .mask_loaded      (mask_loaded),
     .mask_rejected    (mask_rejected),
     .cfg_write_valid  (cfg_write_valid),
     .cfg_write_target (cfg_write_target),
@@ -233,7 +239,7 @@ module kpalime_dm (
 
   tx_collector u_tx_collector (
     .core_clk     (core_clk),
-    .half_rst_n   (half_rst_n),
+    .quarter_rst_n(quarter_rst_n),
     .tx_amp_valid (tx_amp_valid),
     .tx_amp_data  (tx_amp_data),
     .tx_amp_load  (tx_amp_load),
@@ -244,7 +250,7 @@ module kpalime_dm (
   rx_collector u_rx_collector (
     .core_clk      (core_clk),
     .center_rst_n  (center_rst_n[2]),
-    .half_rst_n    (half_rst_n),
+    .quarter_rst_n (quarter_rst_n),
     .beat_valid    (rx_beat_valid),
     .rx_block_valid(rx_block_valid),
     .rx_block_data (rx_block_data),
@@ -260,6 +266,7 @@ module kpalime_dm (
     .west_rst_n                 (west_rst_n),
     .center_rst_n               (center_rst_n[2]),
     .half_rst_n                 (half_rst_n),
+    .quarter_rst_n              (quarter_rst_n),
     .sequencer_hold             (sequencer_hold),
     .sequencer_tables_invalidate(sequencer_tables_invalidate),
     .sequencer_bist_run         (sequencer_bist_run),
@@ -346,12 +353,12 @@ module kpalime_dm (
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     power_control u_power (
       .core_clk       (core_clk),
-      .rst_n          (half_rst_n[p / 4]),
+      .rst_n          (quarter_rst_n[p / 2]),
       .test_mode      (test_mode),
       .partition_rst_n(partition_rst_n[p]),
       .tx_presented   (tx_block_valid[p]),
       .rx_presented   (rx_amp_valid[p]),
-      .cfg_presented  (cfg_presented[p / 4]),
+      .cfg_presented  (cfg_presented[p / 2]),
       .bist_presented (bist_run[p]),
       .partition_busy (cfg_busy[p]),
       .partition_clk  (partition_clk[p]),

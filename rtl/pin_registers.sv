@@ -3,7 +3,7 @@ module pin_registers (
   input  logic               core_clk,
   input  logic               north_rst_n,
   input  logic               south_rst_n,
-  input  logic [1:0]         half_rst_n,
+  input  logic [3:0]         quarter_rst_n,
   input  logic               north_released,
   input  logic               south_released,
   input  logic [319:0]       tx_in_data,
@@ -17,8 +17,9 @@ module pin_registers (
   output logic [319:0]       rx_out_data,
   output logic               rx_out_valid,
   output logic [3:0]         rx_out_error,
-  output logic               beat_taken,
-  output logic               beat_config,
+  output logic               payload_taken,
+  output logic               config_taken,
+  output logic [3:0]         slot_taken,
   output logic [319:0]       beat_data,
   input  logic               ready_next,
   output logic               rx_beat_valid,
@@ -35,17 +36,23 @@ module pin_registers (
   logic ready_register;
   logic tx_valid_register;
   logic rx_valid_register;
+  logic take;
+  logic data_load;
 
   // TX input
   // Ready also drops right after a configuration beat is taken, from the pins themselves, because
   // the core sees that beat only a cycle later.
+  assign take = tx_in_valid && tx_in_ready;
+
   always_ff @(posedge core_clk) begin
     if (!north_rst_n) begin
       ready_register <= 1'b0;
-      beat_taken <= 1'b0;
+      payload_taken <= 1'b0;
+      config_taken <= 1'b0;
     end else begin
-      ready_register <= ready_next && !(tx_in_valid && tx_in_config && tx_in_ready);
-      beat_taken <= tx_in_valid && tx_in_ready;
+      ready_register <= ready_next && !(take && tx_in_config);
+      payload_taken <= take && !tx_in_config;
+      config_taken <= take && tx_in_config;
     end
   end
 
@@ -54,9 +61,26 @@ module pin_registers (
   // taken or given once the reset is asserted.
   assign tx_in_ready = ready_register && north_released;
 
+  // one copy of the take for each block slot, next to its data
+  for (genvar k = 0; k < 4; k++) begin : g_slot_taken
+    always_ff @(posedge core_clk) begin
+      if (!quarter_rst_n[k]) begin
+        slot_taken[k] <= 1'b0;
+      end else begin
+        slot_taken[k] <= take;
+      end
+    end
+  end
+
+  // The data loads on the ready register without the reset cut, so that the enable of its clock
+  // gate has no path through the synchronizer's asynchronous clear. A beat loaded but not taken
+  // during a reset is never used.
+  assign data_load = tx_in_valid && ready_register;
+
   always_ff @(posedge core_clk) begin
-    beat_config <= tx_in_config;
-    beat_data <= tx_in_data;
+    if (data_load) begin
+      beat_data <= tx_in_data;
+    end
   end
 
   // RX input
@@ -69,7 +93,9 @@ module pin_registers (
   end
 
   always_ff @(posedge core_clk) begin
-    rx_beat_amp <= rx_in_amp;
+    if (rx_in_valid) begin
+      rx_beat_amp <= rx_in_amp;
+    end
   end
 
   // TX output
@@ -104,7 +130,7 @@ module pin_registers (
 
   for (genvar k = 0; k < 4; k++) begin : g_rx_out
     always_ff @(posedge core_clk) begin
-      if (!half_rst_n[k / 2]) begin
+      if (!quarter_rst_n[k]) begin
         rx_out_error[k] <= 1'b0;
       end else begin
         rx_out_error[k] <= rx_error_next[k];

@@ -1,27 +1,30 @@
 // core_rst_n enters through the synchronizer at the west end and is carried in registers that
-// follow the floorplan, two to the middle of the die and one to each half, so that every partition
-// and every top unit leaves reset in the same cycle: four registers after the synchronizer each,
-// the partition's own port register being the fourth for the partitions. The middle has three
-// copies of its last register, for the north strip's distributor and pins, the south strip's, and
-// the parser with the BIST pipeline and the RX collector.
+// follow the floorplan, two to the middle of the die, one to each half and one to each quarter, so
+// that every partition and every top unit leaves reset in the same cycle: five registers after the
+// synchronizer each, the partition's own port register being the fifth for the partitions. The
+// middle, the halves and the quarters each have leaf registers for the top's units there.
 module reset_control (
   input  logic       core_clk,
   input  logic       core_rst_n,
   output logic       west_rst_n,
   output logic [2:0] center_rst_n,
   output logic [1:0] half_rst_n,
+  output logic [3:0] quarter_rst_n,
   output logic [7:0] partition_rst_n,
   output logic       north_released,
   output logic       south_released
 );
 
   logic       synchronized_rst_n;
-  logic [3:0] west_stage;
+  logic [4:0] west_stage;
   logic [1:0] trunk_stage;
-  logic       center_stage;
+  logic [1:0] center_stage;
   logic [2:0] center_leaf;
   logic [1:0] half_stage;
+  logic [1:0] half_middle;
   logic [1:0] half_leaf;
+  logic [3:0] quarter_stage;
+  logic [3:0] quarter_leaf;
 
   sync_cell u_sync (
     .clk    (core_clk),
@@ -47,25 +50,35 @@ module reset_control (
 
   // west end, for the BIST sequencer
   always_ff @(posedge core_clk) begin
-    west_stage <= {west_stage[2:0], synchronized_rst_n};
+    west_stage <= {west_stage[3:0], synchronized_rst_n};
   end
 
-  assign west_rst_n = west_stage[3];
+  assign west_rst_n = west_stage[4];
 
-  // trunk to the middle, then the halves
+  // trunk to the middle
   always_ff @(posedge core_clk) begin
     trunk_stage <= {trunk_stage[0], synchronized_rst_n};
-    center_stage <= trunk_stage[1];
-    center_leaf <= {3{center_stage}};
+    center_stage <= {center_stage[0], trunk_stage[1]};
+    center_leaf <= {3{center_stage[1]}};
+  end
+
+  // halves and quarters
+  always_ff @(posedge core_clk) begin
     half_stage <= {2{trunk_stage[1]}};
-    half_leaf <= half_stage;
+    half_middle <= half_stage;
+    half_leaf <= half_middle;
+    for (int q = 0; q < 4; q++) begin
+      quarter_stage[q] <= half_stage[q / 2];
+    end
+    quarter_leaf <= quarter_stage;
   end
 
   assign center_rst_n = center_leaf;
   assign half_rst_n = half_leaf;
+  assign quarter_rst_n = quarter_leaf;
 
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign partition_rst_n[p] = half_stage[p / 4];
+    assign partition_rst_n[p] = quarter_stage[p / 2];
   end
 
 endmodule

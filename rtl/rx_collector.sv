@@ -1,11 +1,12 @@
 // Gathers the RX blocks from the partitions' north ports and restores the beats. Every RX beat also
 // travels as a token on a delay line of the same latency as the dealt blocks, so a block that was not
 // dealt (invalid tables, table write, BIST or overflow) still has its place in the beat and comes out
-// there as 80 zero bits with its error flag set.
+// there as 80 zero bits with its error flag set. The delay line is clocked only while it holds a
+// token or takes one.
 module rx_collector (
   input  logic               core_clk,
   input  logic               center_rst_n,
-  input  logic [1:0]         half_rst_n,
+  input  logic [3:0]         quarter_rst_n,
   input  logic               beat_valid,
   input  logic [7:0]         rx_block_valid,
   input  logic [7:0][79:0]   rx_block_data,
@@ -18,33 +19,43 @@ module rx_collector (
 
   import kpalime_pkg::*;
 
-  // from the RX input pin register to the middle of the north strip: dealing, half stage, partition
-  // input register, the partition, and one stage less than the merge for the half stage below
+  // from the RX input pin register to the middle of the north strip: dealing, partition stage,
+  // partition input register, the partition, and one stage less than the merge for the slot stage
+  // below
   localparam int TOKEN_STAGES = PARTITION_RX_LATENCY + 2;
 
   logic [TOKEN_STAGES-1:0] token;
-  logic [1:0]              token_half;
+  logic                    token_moving;
+  logic [3:0]              token_slot;
   logic [3:0]              merged_valid;
   logic [3:0][79:0]        merged_data;
   logic [3:0]              merged_error;
 
   // beat tokens
+  assign token_moving = beat_valid || |token;
+
   always_ff @(posedge core_clk) begin
     if (!center_rst_n) begin
       token <= '0;
+    end else if (token_moving) begin
+      token <= {token[TOKEN_STAGES-2:0], beat_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!center_rst_n) begin
       rx_valid_next <= 1'b0;
     end else begin
-      token <= {token[TOKEN_STAGES-2:0], beat_valid};
       rx_valid_next <= token[TOKEN_STAGES-1];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (!half_rst_n[h]) begin
-        token_half[h] <= 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (!quarter_rst_n[k]) begin
+        token_slot[k] <= 1'b0;
       end else begin
-        token_half[h] <= token[TOKEN_STAGES-1];
+        token_slot[k] <= token[TOKEN_STAGES-1];
       end
     end
   end
@@ -52,7 +63,7 @@ module rx_collector (
   // merge per block slot
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!half_rst_n[k / 2]) begin
+      if (!quarter_rst_n[k]) begin
         merged_valid[k] <= 1'b0;
       end else begin
         merged_valid[k] <= rx_block_valid[2 * k] || rx_block_valid[2 * k + 1];
@@ -74,9 +85,9 @@ module rx_collector (
 
   // blocks not dealt become errors
   for (genvar k = 0; k < 4; k++) begin : g_slot
-    assign rx_data_load[k] = token_half[k / 2];
+    assign rx_data_load[k] = token_slot[k];
     assign rx_data_next[k] = merged_valid[k] ? merged_data[k] : '0;
-    assign rx_error_next[k] = token_half[k / 2] && (!merged_valid[k] || merged_error[k]);
+    assign rx_error_next[k] = token_slot[k] && (!merged_valid[k] || merged_error[k]);
   end
 
 endmodule

@@ -4,15 +4,16 @@
 // (invalid tables, a table write or BIST) or when its partition has no enabled engine free; the
 // latter is an overflow. The collector returns every block that was not dealt as an error in place.
 // A partition is offered a block at most every other cycle, so its engine is chosen a cycle ahead.
+// Each block slot holds its amplitudes only in the cycles where one of its partitions is dealt.
 module rx_distributor (
   input  logic                core_clk,
   input  logic                center_rst_n,
-  input  logic [1:0]          half_rst_n,
+  input  logic [3:0]          quarter_rst_n,
   input  logic                beat_valid,
   input  logic [383:0]        beat_amp,
   input  logic                allow,
   input  logic [39:0]         engine_mask,
-  input  logic                mask_changed,
+  input  logic                mask_loaded,
   output logic                overflow,
   output logic [7:0]          rx_amp_valid,
   output logic [7:0][2:0]     rx_amp_engine,
@@ -25,6 +26,8 @@ module rx_distributor (
 
   logic                 parity;
   logic [39:0]          mask;
+  logic                 mask_pending;
+  logic                 mask_fresh;
   logic                 allow_q;
   logic [7:0]           offered;
   logic [7:0]           dealt;
@@ -35,16 +38,28 @@ module rx_distributor (
   logic [7:0][4:0]      pick;
   logic [7:0][4:0][3:0] slot_count;
   logic [7:0]           slot_active;
+  logic [7:0]           pick_refresh;
 
   logic [383:0]         beat_held;
+  logic [3:0]           stage_load;
   logic [3:0][2:0]      stage_engine;
 
-  // The mask copy lags the parser's by a cycle, so that a newly enabled engine is enabled at its
-  // partition before its first block arrives there.
+  // The mask copy lags the parser's by two cycles, so that a newly enabled engine is enabled at
+  // its partition two cycles before its first block arrives there.
+  always_ff @(posedge core_clk) begin
+    if (!center_rst_n) begin
+      mask_pending <= 1'b0;
+      mask_fresh <= 1'b0;
+    end else begin
+      mask_pending <= mask_loaded;
+      mask_fresh <= mask_pending;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!center_rst_n) begin
       mask <= '1;
-    end else if (mask_changed) begin
+    end else if (mask_pending) begin
       mask <= engine_mask;
     end
   end
@@ -61,7 +76,8 @@ module rx_distributor (
   // engine choice
   // The choice made now is used in the next cycle. A partition dealt now is not offered in the
   // next cycle, because the beat parity moves on, so the stale choice that follows a deal is never
-  // used.
+  // used. The choice is remade only when its inputs can have changed, that is while the
+  // partition's slots count or just after the mask copy has changed.
   for (genvar p = 0; p < 8; p++) begin : g_pick
     for (genvar e = 0; e < 5; e++) begin : g_free
       assign free_next[p][e] = slot_count[p][e] <= 4'd1;
@@ -78,8 +94,16 @@ module rx_distributor (
     assign missed[p] = offered[p] && !(|pick[p]);
   end
 
+  assign pick_refresh = slot_active | {8{mask_fresh}};
+
   always_ff @(posedge core_clk) begin
-    pick <= pick_next;
+    for (int p = 0; p < 8; p++) begin
+      if (!center_rst_n) begin
+        pick[p] <= 5'b00001;
+      end else if (pick_refresh[p]) begin
+        pick[p] <= pick_next[p];
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -123,20 +147,21 @@ module rx_distributor (
     end
   end
 
-  // half stages
-  always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (!half_rst_n[h]) begin
-        rx_amp_valid[4 * h +: 4] <= '0;
-      end else begin
-        rx_amp_valid[4 * h +: 4] <= dealt[4 * h +: 4];
-      end
-    end
+  // partition stages
+  // The two partitions under a block slot share its engine register, and their valids load with
+  // it on a deal and once more to fall.
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    assign stage_load[k] = dealt[2 * k] || dealt[2 * k + 1]
+                        || rx_amp_valid[2 * k] || rx_amp_valid[2 * k + 1];
   end
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (dealt[2 * k] || dealt[2 * k + 1]) begin
+      if (!quarter_rst_n[k]) begin
+        rx_amp_valid[2 * k +: 2] <= '0;
+        stage_engine[k] <= '0;
+      end else if (stage_load[k]) begin
+        rx_amp_valid[2 * k +: 2] <= dealt[2 * k +: 2];
         for (int e = 0; e < 5; e++) begin
           if (pick[2 * k + int'(parity)][e]) begin
             stage_engine[k] <= 3'(e);
@@ -147,7 +172,11 @@ module rx_distributor (
   end
 
   always_ff @(posedge core_clk) begin
-    beat_held <= beat_amp;
+    for (int k = 0; k < 4; k++) begin
+      if (dealt[2 * k] || dealt[2 * k + 1]) begin
+        beat_held[96 * k +: 96] <= beat_amp[96 * k +: 96];
+      end
+    end
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_partition

@@ -3,7 +3,7 @@
 // block in a cycle and all four slots of a beat arrive together.
 module tx_collector (
   input  logic               core_clk,
-  input  logic [1:0]         half_rst_n,
+  input  logic [3:0]         quarter_rst_n,
   input  logic [7:0]         tx_amp_valid,
   input  logic [7:0][95:0]   tx_amp_data,
   output logic [3:0]         tx_amp_load,
@@ -16,7 +16,7 @@ module tx_collector (
   // merge per block slot
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!half_rst_n[k / 2]) begin
+      if (!quarter_rst_n[k]) begin
         merged_valid[k] <= 1'b0;
       end else begin
         merged_valid[k] <= tx_amp_valid[2 * k] || tx_amp_valid[2 * k + 1];

@@ -2,15 +2,18 @@
 // next enabled engine in round-robin order. A copy of every engine's 10-cycle slot, kept here in the
 // middle of the die next to the handshake pins, decides tx_in_ready a cycle ahead: ready is raised
 // only when the beat that may be taken now and the beat that ready would admit both find their
-// engines free when they are dealt. Decisions go out through one register at each half of the die,
-// where the beat's data waits one cycle in beat_held, and payload taken while the tables are
-// invalid is dropped and counted.
+// engines free when they are dealt. Whether each class of partitions has its next engines free is
+// registered a cycle before ready needs it, so ready itself is a small choice among four flags.
+// Decisions go out through one register for each partition, the beat's data waits one cycle in
+// beat_held, and payload taken while the tables are invalid is dropped and counted.
 module tx_distributor (
   input  logic                core_clk,
   input  logic                center_rst_n,
   input  logic [1:0]          half_rst_n,
-  input  logic                beat_taken,
-  input  logic                beat_config,
+  input  logic [3:0]          quarter_rst_n,
+  input  logic                payload_taken,
+  input  logic                config_taken,
+  input  logic [3:0]          slot_taken,
   input  logic [319:0]        beat_data,
   input  logic                ready,
   output logic                ready_next,
@@ -18,7 +21,6 @@ module tx_distributor (
   input  logic                config_busy,
   input  logic                hold,
   input  logic [39:0]         engine_mask,
-  output logic                config_taken,
   output logic [1:0]          config_capture,
   output logic [319:0]        beat_held,
   output logic [15:0]         discard_count,
@@ -31,7 +33,6 @@ module tx_distributor (
 
   localparam logic [3:0] SLOT_LAST = 4'(SLOT_CYCLES - 1);
 
-  logic                 payload_taken;
   logic                 deal;
   logic                 discard;
   logic                 parity;
@@ -41,24 +42,25 @@ module tx_distributor (
   logic [7:0][4:0]      first_next;
   logic [7:0][4:0]      first_enabled;
   logic [7:0][4:0]      second_next;
+  logic [7:0]           first_move;
+  logic [7:0]           second_move;
   logic [7:0][4:0][3:0] slot_count;
-  logic [7:0][4:0]      free_soon;
+  logic [7:0][4:0]      free_soon_next;
   logic [7:0]           slot_active;
-  logic [7:0]           first_free;
-  logic [7:0]           second_free;
+  logic [7:0]           first_free_next;
+  logic [7:0]           second_free_next;
   logic [1:0]           class_first_free;
   logic [1:0]           class_second_free;
+  logic [7:0][4:0]      free_soon_now;
+  logic [1:0]           class_first_now;
+  logic [1:0]           class_second_now;
   logic                 engines_ok;
   logic                 discarded;
   logic                 discard_full;
 
-  logic [1:0]           ready_half;
-  logic [1:0]           stage_valid;
-  logic [1:0]           stage_parity;
+  logic [3:0]           stage_load;
   logic [3:0][2:0]      stage_engine;
 
-  assign payload_taken = beat_taken && !beat_config;
-  assign config_taken = beat_taken && beat_config;
   assign deal = payload_taken && tables_valid;
   assign discard = payload_taken && !tables_valid;
 
@@ -70,7 +72,9 @@ module tx_distributor (
   // The first engine is always enabled, so a beat is dealt to it without a search. After a mask
   // change it moves on to the first enabled engine at or after it. The second engine follows the
   // first a cycle late. It is read only when its class is dealt, which is never in the cycle after
-  // that class was dealt, because the parity moves on.
+  // that class was dealt, because the parity moves on. Both registers load only when their next
+  // value can differ: the first on a deal or when it has been disabled, the second when its pick
+  // differs from what it holds.
   for (genvar p = 0; p < 8; p++) begin : g_pick
     engine_pick u_first (
       .start     (first_engine[p]),
@@ -79,49 +83,61 @@ module tx_distributor (
     );
 
     assign first_next[p] = dealt[p] ? second_engine[p] : first_enabled[p];
+    assign first_move[p] = dealt[p] || !(|(first_engine[p] & engine_mask[5 * p +: 5]));
 
     engine_pick u_second (
       .start     ({first_engine[p][3:0], first_engine[p][4]}),
       .candidates(engine_mask[5 * p +: 5]),
       .pick      (second_next[p])
     );
+
+    assign second_move[p] = second_next[p] != second_engine[p];
   end
 
   always_ff @(posedge core_clk) begin
     if (!center_rst_n) begin
       parity <= 1'b0;
-      for (int p = 0; p < 8; p++) begin
-        first_engine[p] <= 5'b00001;
-        second_engine[p] <= 5'b00010;
-      end
     end else begin
       parity <= parity ^ deal;
-      first_engine <= first_next;
-      second_engine <= second_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!center_rst_n) begin
+        first_engine[p] <= 5'b00001;
+      end else if (first_move[p]) begin
+        first_engine[p] <= first_next[p];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!center_rst_n) begin
+        second_engine[p] <= 5'b00010;
+      end else if (second_move[p]) begin
+        second_engine[p] <= second_next[p];
+      end
     end
   end
 
   // engine slots
-  // free_soon marks an engine whose slot ends within two cycles, which is when the earliest beat
-  // that ready can still admit would reach it.
-  for (genvar p = 0; p < 8; p++) begin : g_active
+  for (genvar p = 0; p < 8; p++) begin : g_slot
     assign slot_active[p] = dealt[p] || |slot_count[p];
   end
 
   always_ff @(posedge core_clk) begin
     if (!center_rst_n) begin
       slot_count <= '0;
-      free_soon <= '1;
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (slot_active[p]) begin
           for (int e = 0; e < 5; e++) begin
             if (dealt[p] && first_engine[p][e]) begin
               slot_count[p][e] <= SLOT_LAST;
-              free_soon[p][e] <= 1'b0;
             end else begin
               slot_count[p][e] <= slot_count[p][e] - 4'(slot_count[p][e] != 4'd0);
-              free_soon[p][e] <= slot_count[p][e] <= 4'd3;
             end
           end
         end
@@ -129,24 +145,40 @@ module tx_distributor (
     end
   end
 
-  // ready
+  // free engines a cycle ahead
+  // An engine is free soon when its slot ends within two cycles, which is when the earliest beat
+  // that ready can still admit would reach it, that is when its count is two or less. The flags
+  // are those of the next cycle's engines and counts, so they use the next values of the
+  // registers above.
   for (genvar p = 0; p < 8; p++) begin : g_free
-    assign first_free[p] = |(first_engine[p] & free_soon[p]);
-    assign second_free[p] = |(second_engine[p] & free_soon[p])
-                         && |(second_engine[p] & ~first_engine[p]);
+    for (genvar e = 0; e < 5; e++) begin : g_engine
+      assign free_soon_next[p][e] = !(dealt[p] && first_engine[p][e]) && slot_count[p][e] <= 4'd3;
+    end
+
+    assign first_free_next[p] = |(first_next[p] & free_soon_next[p]);
+    assign second_free_next[p] = |(second_next[p] & free_soon_next[p])
+                              && |(second_next[p] & ~first_next[p]);
   end
 
-  for (genvar q = 0; q < 2; q++) begin : g_class
-    assign class_first_free[q] = first_free[q]
-                               & first_free[q + 2]
-                               & first_free[q + 4]
-                               & first_free[q + 6];
-    assign class_second_free[q] = second_free[q]
-                                & second_free[q + 2]
-                                & second_free[q + 4]
-                                & second_free[q + 6];
+  always_ff @(posedge core_clk) begin
+    if (!center_rst_n) begin
+      class_first_free <= '1;
+      class_second_free <= '1;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        class_first_free[q] <= first_free_next[q]
+                             & first_free_next[q + 2]
+                             & first_free_next[q + 4]
+                             & first_free_next[q + 6];
+        class_second_free[q] <= second_free_next[q]
+                              & second_free_next[q + 2]
+                              & second_free_next[q + 4]
+                              & second_free_next[q + 6];
+      end
+    end
   end
 
+  // ready
   // After a deal the next beat of the same class goes to the second engine. Without one, a beat
   // taken now goes to this class and the one after to the other.
   always_comb begin
@@ -174,23 +206,20 @@ module tx_distributor (
     end
   end
 
-  // half stages
-  always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (!half_rst_n[h]) begin
-        stage_valid[h] <= 1'b0;
-        config_capture[h] <= 1'b0;
-      end else begin
-        stage_valid[h] <= deal;
-        config_capture[h] <= config_taken;
-      end
-    end
+  // partition stages
+  // The two partitions under a block slot share its engine register, and their valids load with
+  // it on a deal and once more to fall.
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    assign stage_load[k] = deal || tx_block_valid[2 * k] || tx_block_valid[2 * k + 1];
   end
 
   always_ff @(posedge core_clk) begin
-    if (deal) begin
-      stage_parity <= {2{parity}};
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!quarter_rst_n[k]) begin
+        tx_block_valid[2 * k +: 2] <= '0;
+        stage_engine[k] <= '0;
+      end else if (stage_load[k]) begin
+        tx_block_valid[2 * k +: 2] <= dealt[2 * k +: 2];
         for (int e = 0; e < 5; e++) begin
           if (first_engine[2 * k + int'(parity)][e]) begin
             stage_engine[k] <= 3'(e);
@@ -200,33 +229,49 @@ module tx_distributor (
     end
   end
 
-  // A beat can have been taken only while ready was high, which the halves learn a cycle later.
   always_ff @(posedge core_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (!half_rst_n[h]) begin
-        ready_half[h] <= 1'b0;
+        config_capture[h] <= 1'b0;
       end else begin
-        ready_half[h] <= ready;
+        config_capture[h] <= config_taken;
       end
     end
   end
 
+  // Each block slot keeps the beat taken a cycle ago.
   always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (ready_half[h]) begin
-        beat_held[160 * h +: 160] <= beat_data[160 * h +: 160];
+    for (int k = 0; k < 4; k++) begin
+      if (slot_taken[k]) begin
+        beat_held[80 * k +: 80] <= beat_data[80 * k +: 80];
       end
     end
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign tx_block_valid[p] = stage_valid[p / 4] && stage_parity[p / 4] == p[0];
     assign tx_block_engine[p] = stage_engine[p / 2];
     assign tx_block_data[p] = beat_held[80 * (p / 2) +: 80];
   end
 
-  // every dealt engine is free
+  // every dealt engine is free, and the flags agree with the engines
+  always_comb begin
+    class_first_now = '1;
+    class_second_now = '1;
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < 5; e++) begin
+        free_soon_now[p][e] = slot_count[p][e] <= 4'd2;
+      end
+      class_first_now[p % 2] &= |(first_engine[p] & free_soon_now[p]);
+      class_second_now[p % 2] &= |(second_engine[p] & free_soon_now[p])
+                              && |(second_engine[p] & ~first_engine[p]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
+    if (center_rst_n) begin
+      assert (class_first_free == class_first_now);
+      assert (class_second_free == class_second_now);
+    end
     for (int p = 0; p < 8; p++) begin
       for (int e = 0; e < 5; e++) begin
         if (center_rst_n && dealt[p] && first_engine[p][e]) begin

@@ -272,12 +272,13 @@ reset control          core_rst_n synchronizer and its registers to every unit
 TAP, BIST sequencer    1149.1 TAP, and the core-side sequencing of BIST
 =====================  =============================================================
 
-Every block slot of the pins feeds only the two partitions beneath it, so the data
-buses never run more than about a quarter of the die. The handshake pins, the distributors' engine slots and the parser sit in the middle of
-the die. Table writes, enables, BIST levels and resets reach the partitions through a
-register at each half and then one at each quarter of the die, so that no hop spans more
-than about 450 um, and every reset is five registers deep after its synchronizer, the
-partition's own port register being the fifth. The pin-to-pin latency is 87 cycles for TX and 29 for RX.
+Every block slot of the pins feeds only the two partitions beneath it, so the data buses
+never run more than about a quarter of the die. The handshake pins, the distributors'
+engine slots and the parser sit in the middle of the die. Table writes, enables, BIST
+levels and resets reach the partitions through a register at each half and then one at
+each quarter of the die, so that no hop spans more than about 450 um, and every reset is
+five registers deep after its synchronizer, the partition's own port register being the
+fifth. The pin-to-pin latency is 87 cycles for TX and 29 for RX.
 
 Ready
 ~~~~~

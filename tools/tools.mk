@@ -51,3 +51,4 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+include tools/checks.mk

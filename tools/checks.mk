@@ -1,0 +1,45 @@
+# Tool commands of the project's own checks, included by tools.mk
+
+CHECK_THREADS ?= 2
+EQUIV_JOB := tools/equivalence.yaml
+EQUIV_WALL_S ?= 3600
+
+# simulate(files list, top, log, options): a four-state run; it fails on an error or an assertion
+define simulate
+	$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) $(4) > $(3) 2>&1 \
+	  || { grep -v "^ *Time:" $(3) | tail -n 20; exit 1; }
+endef
+
+# Cell models run without their timing blocks, so a netlist simulates from unknown flops with no delay.
+NETLIST_SIM_OPTIONS := -nospecify
+
+# layout_netlist(database, netlist): the gate-level netlist of a layout database
+define layout_netlist
+	@test -f $(1) || { echo "$(1) is missing: the level has no layout yet"; exit 1; }
+	mkdir -p $(dir $(2))
+	CHECK_DATABASE=$(1) CHECK_NETLIST=$(2) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) \
+	  -exit checks/write_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through a link and inputs in its
+# own folder, so it runs in the real path of the work folder with its inputs one folder below.
+# equivalence(top, netlist, synthesis folder, sources, black boxes, clocks, work folder, removed ports, constants)
+define equivalence
+	rm -rf $(7)
+	mkdir -p $(7)/inputs
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(SRAM_LIBS),--lib $(realpath $(lib))) \
+	  $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(8)) --ignore-assertions \
+	  --threads $(CHECK_THREADS) -o $(7)/inputs/ref.v --findings $(7)/findings.txt $(4) > $(7)/ref.log 2>&1 \
+	  || { tail -n 20 $(7)/ref.log; exit 1; }
+	$(PYTHON) checks/equivalence_inputs.py --netlist $(2) --out $(7)/inputs/net.v $(addprefix --remove-port ,$(8)) \
+	  --job $(EQUIV_JOB) --job-out $(7)/job.yaml --top $(1) --clocks $(6) --constants '$(9)' \
+	  --libraries $(foreach lib,$(SYNTH_CELL_LIBS) $(SRAM_LIBS),$(realpath $(lib))) --wall $(EQUIV_WALL_S) \
+	  --threads $(CHECK_THREADS)
+	cp -r $(3)/stages $(7)/inputs/stages
+	cp -r $(3)/hints $(7)/inputs/hints
+	cd "$$(realpath $(7))" && start=$$(date +%s) && status=0 && \
+	  { $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	  echo "$(1): equivalence exit $$status in $$(( $$(date +%s) - start )) s" | tee result.txt && \
+	  grep -h "Verdict" run.log | tail -n 1 | cut -c 1-400 && \
+	  [[ $$status -eq 0 ]]
+endef

@@ -215,3 +215,145 @@ flow-reach-%: FORCE
 	[[ $$reached == $(CI_REACH_$*) || "$$later" == *" $$reached "* ]]
 
 FORCE:
+
+# ---------------------------------------------------------------------------------------------
+# Own checks: the targets that the sign-off command does not measure, one script each in checks/.
+# Each runs on the current build, and its -bad twin runs it on an input of tests/cases/checks that
+# it must fail. Utilization against the starting 62% is held by the floorplan check above.
+
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+OWN_CHECKS := check-slvt check-gating check-known check-scan equiv equiv-layout
+
+# a level's latest layout as DEF or database, or its synthesized netlist before it is placed
+layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
+  $(BUILD)/synth/$(1)/$(1).v)
+latest_database = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.odb 5_route.odb \
+  4_cts.odb 3_place.odb 2_floorplan.odb)) $(call flow_results,$(1))/3_place.odb)
+
+# each level's sources, black boxes and clocks, for the equivalence runs
+CHECK_FILES_$(PARTITION) := $(PARTITION_FILES)
+CHECK_FILES_$(TOP) := $(TOP_FILES)
+CHECK_BOXES_$(TOP) := $(PARTITION)
+CHECK_CLOCKS_$(PARTITION) := core_clk
+CHECK_CLOCKS_$(TOP) := core_clk tck
+
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv,check-$(check)-bad) \
+  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
+
+checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "$$check failed"; }; \
+	done; \
+	exit $$status
+
+# gate-level netlist of a level's latest layout database
+$(CHECKS)/layout/%.v: FORCE
+	$(call layout_netlist,$(call latest_database,$*),$@)
+
+# SLVT share of standard-cell instances
+SLVT_INPUTS ?= $(call layout_or_netlist,$(PARTITION)) $(call layout_or_netlist,$(TOP))
+check-slvt:
+	$(PYTHON) checks/slvt_share.py $(SLVT_INPUTS)
+
+check-slvt-bad:
+	$(MAKE) --no-print-directory check-slvt SLVT_INPUTS="$(CHECK_CASES)/small_partition.v $(CHECK_CASES)/small_top.v"
+
+# flops behind clock gates, and the gates' levels
+GATING_INPUTS ?= $(BUILD)/synth/$(PARTITION)/$(PARTITION).v $(BUILD)/synth/$(TOP)/$(TOP).v
+check-gating:
+	$(PYTHON) checks/gated_flops.py $(GATING_INPUTS)
+
+check-gating-bad:
+	$(MAKE) --no-print-directory check-gating GATING_INPUTS="$(CHECK_CASES)/small_partition.v $(CHECK_CASES)/small_top.v"
+
+# four-state run of the top RTL: no control output unknown after reset
+KNOWN_FILES ?= $(TOP_FILES)
+KNOWN_WORK ?= $(CHECKS)/known
+check-known:
+	mkdir -p $(KNOWN_WORK)
+	printf '%s\n' $(KNOWN_FILES) $(SIM_MODELS) checks/known_outputs_tb.sv > $(KNOWN_WORK)/files.f
+	$(call simulate,$(KNOWN_WORK)/files.f,known_outputs_tb,$(KNOWN_WORK)/run.log,)
+	@grep -v "^ *Time:" $(KNOWN_WORK)/run.log | tail -n 2
+	@[[ "$$(tail -n 1 $(KNOWN_WORK)/run.log)" == "KNOWN PASS" ]]
+
+check-known-bad:
+	$(MAKE) --no-print-directory check-known KNOWN_WORK=$(CHECKS)/known-bad \
+	  KNOWN_FILES="rtl/kpalime_pkg.sv $(CHECK_CASES)/unknown_ready_top.sv"
+
+# scan shift through every chain of the partition's latest layout
+SCAN_NETLIST ?= $(CHECKS)/layout/$(PARTITION).v
+SCAN_WORK ?= $(CHECKS)/scan
+check-scan: $(SCAN_NETLIST)
+	$(PYTHON) checks/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_WORK) --sram-models $(filter rtl/sim/fakeram%,$(SIM_MODELS))
+	cd $(SCAN_WORK) && $(call simulate,files.f,scan_tb,sim.log,$(NETLIST_SIM_OPTIONS))
+	@grep -E "flops,|chains shift|SCAN PASS" $(SCAN_WORK)/sim.log
+	@[[ "$$(tail -n 1 $(SCAN_WORK)/sim.log)" == "SCAN PASS" ]]
+
+check-scan-bad:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECK_CASES)/scan_gate_closed.v SCAN_WORK=$(CHECKS)/scan-bad
+
+# Equivalence of each level's synthesized netlist with the RTL, the top with the partition as a
+# black box. EQUIV_TOP_SYNTH may name the top's own synthesis with the partition boxed
+# (synth-top-boxed), for when the partition's timing view is older than its RTL.
+EQUIV_PARTITION_SYNTH ?= $(BUILD)/synth/$(PARTITION)
+EQUIV_TOP_SYNTH ?= $(BUILD)/synth/$(TOP)
+equiv:
+	@status=0; \
+	for level in partition top; do \
+	  $(MAKE) --no-print-directory equiv-$$level || status=1; \
+	done; \
+	exit $$status
+
+equiv-partition:
+	$(call equivalence,$(PARTITION),$(EQUIV_PARTITION_SYNTH)/$(PARTITION).v,$(EQUIV_PARTITION_SYNTH),$(PARTITION_FILES),,core_clk,$(CHECKS)/equiv/$(PARTITION),,)
+
+equiv-top:
+	$(call equivalence,$(TOP),$(EQUIV_TOP_SYNTH)/$(TOP).v,$(EQUIV_TOP_SYNTH),$(TOP_FILES),$(PARTITION),core_clk tck,$(CHECKS)/equiv/$(TOP),,)
+
+synth-top-boxed: SYNTH_THREADS := $(CHECK_THREADS)
+synth-top-boxed:
+	$(call synthesize,$(TOP),$(CHECKS)/synth/$(TOP),$(TOP_FILES),$(PARTITION),$(SRAM_LIBS),constraints/$(TOP).sdc)
+	mv $(CHECKS)/synth/$(TOP)/netlist.v $(CHECKS)/synth/$(TOP)/$(TOP).v
+
+# The last netlist of each level's flow, with its scan held off and its scan outputs left out, and
+# the synthesis hints of that level.
+equiv-layout:
+	@status=0; \
+	for level in partition top; do \
+	  $(MAKE) --no-print-directory equiv-layout-$$level || status=1; \
+	done; \
+	exit $$status
+
+equiv-layout-partition: LEVEL := $(PARTITION)
+equiv-layout-top: LEVEL := $(TOP)
+equiv-layout-partition equiv-layout-top: equiv-layout-%: $$(CHECKS)/layout/$$(LEVEL).v
+	$(call equivalence,$(LEVEL),$<,$(BUILD)/synth/$(LEVEL),$(CHECK_FILES_$(LEVEL)),$(CHECK_BOXES_$(LEVEL)),$(CHECK_CLOCKS_$(LEVEL)),$(CHECKS)/equiv/$(LEVEL)-layout,scan_out,scan_en=0 test_mode=0)
+
+check-equiv-bad: SYNTH_THREADS := $(CHECK_THREADS)
+check-equiv-bad:
+	$(call synthesize,counter,$(CHECKS)/equiv-bad/synth,$(CHECK_CASES)/counter_fault.sv,,,$(CHECK_CASES)/counter.sdc)
+	mv $(CHECKS)/equiv-bad/synth/netlist.v $(CHECKS)/equiv-bad/synth/counter.v
+	$(call equivalence,counter,$(CHECKS)/equiv-bad/synth/counter.v,$(CHECKS)/equiv-bad/synth,$(CHECK_CASES)/counter.sv,,clk,$(CHECKS)/equiv-bad/run,,)
+
+# Every check must fail on its bad input, with the message that names the fault.
+BAD_EXPECT_slvt := FAIL slvt: whole design
+BAD_EXPECT_gating := FAIL gating: whole design
+BAD_EXPECT_known := tx_in_ready unknown
+BAD_EXPECT_scan := scan_out[1]: 3 flops, 0 bits known too early
+BAD_EXPECT_equiv := counter: equivalence exit 1
+checks-bad:
+	@mkdir -p $(CHECKS)
+	@caught=0; missed=0; \
+	$(foreach check,slvt gating known scan equiv,\
+	  log=$(CHECKS)/check-$(check)-bad.log; \
+	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
+	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \
+	  elif grep -qF '$(BAD_EXPECT_$(check))' $$log; then \
+	    caught=$$((caught + 1)); echo "caught check-$(check): $$(grep -hF '$(BAD_EXPECT_$(check))' $$log | head -n 1 | cut -c 1-150)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED check-$(check) failed, but not with '$(BAD_EXPECT_$(check))' ($$log)"; \
+	  fi;) \
+	echo "$$caught passed, $$missed failed"; \
+	[[ $$missed -eq 0 ]]

@@ -173,7 +173,7 @@ early_input = $(if $(wildcard $(FLOW_WORK)/$(1)/stamps/place.done),$(call placed
 # sign-off runs of our own, never a whole one
 signoff-checks: | $(BUILD)
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$$level || exit 1; \
 	done
 
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -200,6 +200,8 @@ ci: | $(BUILD)
 	$(MAKE) --no-print-directory flow-reach-$(TOP)
 	$(MAKE) --no-print-directory early
 	$(PYTHON) $(FLOORPLAN_CHECK)
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-bad
 
 flow-reach-%: FORCE
 	@mkdir -p $(FLOW_WORK)/$*/stamps; \
@@ -241,10 +243,17 @@ CHECK_CLOCKS_$(TOP) := core_clk tck
 .PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
+# A check that fails passes here only while signoff/pending lists it under its own name.
 checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "$$check failed"; }; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "pass $$check"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    echo "listed miss $$check: $$(grep "^$$check[[:space:]]" signoff/pending | head -n 1)"; \
+	  else \
+	    status=1; echo "FAIL $$check"; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -181,6 +181,22 @@ early-%: FORCE
 	$(if $(wildcard $(FLOW_WORK)/$*/stamps/place.done),,$(MAKE) --no-print-directory $(BUILD)/synth/$*/$*.v)
 	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$*.early
 
+# The whole sign-off: both levels from the sources to GDS, the partition's views before the top,
+# the sign-off command at each level, the partition first, and the project's own checks. It runs
+# outside CI. A level's run writes build/signoff/LEVEL.
+signoff: | $(BUILD)
+	$(MAKE) --no-print-directory gds-partition
+	$(MAKE) --no-print-directory views-partition
+	$(MAKE) --no-print-directory gds-top
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(FLOW_CORES); \
+	partition=$$?; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_CORES); \
+	top=$$?; \
+	$(MAKE) --no-print-directory checks; \
+	own=$$?; \
+	[[ $$partition -eq 0 && $$top -eq 0 && $$own -eq 0 ]]
+.PHONY: signoff
+
 # Continuous integration. The flow takes each level as far as it goes, and must reach the stage
 # that CI_REACH names for that level. Every other step must pass.
 CI_REACH_$(PARTITION) ?= floorplan

@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run that decided something is a row here, failed ones too, with a short record
+beside it. Slacks are in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+uncertainty in, hold at the fast corner unless noted, and area is the standard-cell
+area in um2 (the partition's SRAMs, 7,124 um2, aside). A dash means the stage does not
+give that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - partition
+     - 5db1e64
+     - synthesis
+     - -33 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 13,805
+     - `synthesis <synthesis.rst>`_
+   * - synth-2
+     - partition
+     - 7c9f3ce
+     - synthesis
+     - +3 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 13,662
+     - `synthesis <synthesis.rst>`_
+   * - place-1
+     - partition
+     - f431d4d
+     - placement
+     - +17.2
+     - 0
+     - -
+     - 0
+     - -
+     - 15,830
+     - `placement-1 <placement-1.rst>`_
+   * - place-1
+     - top
+     - f431d4d
+     - placement
+     - -73.7
+     - -1,345
+     - -
+     - 0
+     - -
+     - 3,293
+     - `placement-1 <placement-1.rst>`_

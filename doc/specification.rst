@@ -274,11 +274,15 @@ TAP, BIST sequencer    1149.1 TAP, and the core-side sequencing of BIST
 
 Every block slot of the pins feeds only the two partitions beneath it, so the data buses
 never run more than about a quarter of the die. The handshake pins, the distributors'
-engine slots and the parser sit in the middle of the die. Table writes, enables, BIST
-levels and resets reach the partitions through a register at each half and then one at
-each quarter of the die, so that no hop spans more than about 450 um, and every reset is
-five registers deep after its synchronizer, the partition's own port register being the
-fifth. The pin-to-pin latency is 87 cycles for TX and 29 for RX.
+engine slots and the parser sit in the middle of the die. Each engine choice is
+registered there and again beside its partition, and table writes, enables, BIST levels
+and resets reach the partitions through a register at each half, one at each quarter,
+and one beside each partition, so that no hop spans more than about 450 um. Every reset
+is six registers deep after its synchronizer, the partition's own port register being
+the sixth. Every signal that leaves a partition is caught in a register beside it. The
+wide data takes one register a block slot, shared by the two partitions beneath it, and
+is delayed so that valid, engine number and data reach the partition in the same cycle.
+The pin-to-pin latency is 88 cycles for TX and 30 for RX.
 
 Ready
 ~~~~~
@@ -290,7 +294,9 @@ the class (b mod 2) of the next payload beat to be dealt. The core sees a beat o
 cycle after it is taken, so ready for the next cycle has to cover two beats that the
 core has not seen, the one that may be taken now and the one that ready would admit.
 Ready goes high only if, whether or not the beat now is taken, every partition that
-either beat would reach has its engine free in the cycle the beat is dealt. With all
+either beat would reach has its engine free in the cycle the beat is dealt. The engine choice reads a successor table (for every engine, the next
+and second-next enabled engine of its partition in round-robin order), which is loaded
+only after a mask change, so the flags are a shallow function of registers. With all
 engines enabled, every slot ends exactly when the next block for that engine arrives,
 so a beat is taken every cycle. With two engines a partition, ready paces the source to
 40% of the beats.

@@ -1,7 +1,7 @@
 // Registers that carry the BIST sequencer's signals between the west end of the die, the middle and
 // the partitions, and the status back to the sequencer: two stages along the west half, one to each
-// half and then to each quarter of the die. Every signal here is a level, so its latency only
-// delays the sequence. Each stage loads only in the cycles where its input differs from what it
+// half, one to each quarter of the die and one beside each partition's ports. Every signal here is
+// a level, so its latency only delays the sequence. Each stage loads only in the cycles where its input differs from what it
 // holds, so the pipeline takes no clock while BIST and the status rest.
 module bist_pipeline (
   input  logic        core_clk,
@@ -26,6 +26,7 @@ module bist_pipeline (
   input  logic        rx_overflow,
   input  logic        mask_rejected,
   input  logic [15:0] discard_count,
+  output logic [7:0]  bist_arriving,
   output logic [7:0]  bist_run,
   input  logic [7:0]  bist_done,
   input  logic [7:0]  bist_fail
@@ -39,6 +40,11 @@ module bist_pipeline (
   logic [1:0][11:0] half_stage;
   logic [3:0][5:0]  quarter_next;
   logic [3:0][5:0]  quarter_stage;
+  logic [7:0][2:0]  partition_next;
+  logic [7:0][2:0]  partition_stage;
+  logic [7:0]       run_quarter;
+  logic [7:0]       done_partition;
+  logic [7:0]       fail_partition;
   logic [7:0]       run_half;
   logic [7:0]       done_half;
   logic [7:0]       fail_half;
@@ -91,8 +97,10 @@ module bist_pipeline (
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    assign quarter_next[q] = {run_half[2 * q +: 2], bist_done[2 * q +: 2], bist_fail[2 * q +: 2]};
-    assign bist_run[2 * q +: 2] = quarter_stage[q][5:4];
+    assign quarter_next[q] = {run_half[2 * q +: 2],
+                              done_partition[2 * q +: 2],
+                              fail_partition[2 * q +: 2]};
+    assign run_quarter[2 * q +: 2] = quarter_stage[q][5:4];
     assign done_quarter[2 * q +: 2] = quarter_stage[q][3:2];
     assign fail_quarter[2 * q +: 2] = quarter_stage[q][1:0];
 
@@ -104,6 +112,23 @@ module bist_pipeline (
       end
     end
   end
+
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    assign partition_next[p] = {run_quarter[p], bist_done[p], bist_fail[p]};
+    assign bist_run[p] = partition_stage[p][2];
+    assign done_partition[p] = partition_stage[p][1];
+    assign fail_partition[p] = partition_stage[p][0];
+
+    always_ff @(posedge core_clk) begin
+      if (!quarter_rst_n[p / 2]) begin
+        partition_stage[p] <= '0;
+      end else if (partition_stage[p] != partition_next[p]) begin
+        partition_stage[p] <= partition_next[p];
+      end
+    end
+  end
+
+  assign bist_arriving = run_quarter;
 
   always_ff @(posedge core_clk) begin
     if (!center_rst_n) begin

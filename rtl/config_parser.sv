@@ -1,9 +1,10 @@
 // Carries out the four commands of a configuration beat in slot order while tx_in_ready is held
 // low. A table write first holds traffic and waits for every engine to be empty, then goes out on
 // the broadcast, which a register in the middle, one at each half and one at each quarter of the
-// die take to all eight partitions. The engine mask is kept here, and a mask that leaves a
-// partition without an engine is refused. The beat ends, and "tables complete" takes effect, only once the broadcast has
-// delivered everything sent before it.
+// die take to all eight partitions, with a last register beside each partition's ports. The engine
+// mask is kept here, and a mask that leaves a partition without an engine is refused. The beat
+// ends, and "tables complete" takes effect, only once the broadcast has delivered everything sent
+// before it.
 module config_parser (
   input  logic                core_clk,
   input  logic                center_rst_n,
@@ -28,18 +29,19 @@ module config_parser (
   output logic [7:0][7:0]     cfg_write_addr,
   output logic [7:0][63:0]    cfg_write_data,
   output logic [7:0][4:0]     cfg_engine_enable,
-  output logic [3:0]          cfg_presented
+  output logic [3:0]          cfg_arriving,
+  output logic [7:0]          cfg_presented
 );
 
   import kpalime_pkg::*;
 
-  // The last block dealt before the hold shows in busy_any seven cycles later (dealing, partition
-  // stage, partition input, partition busy, busy tree of three).
-  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
+  // The last block dealt before the hold shows in busy_any nine cycles later (dealing, the stage
+  // beside the partition, partition input, partition busy, its capture, busy tree of three).
+  localparam logic [3:0] DRAIN_CYCLES = 4'd9;
 
-  // A write reaches the partitions' input registers four cycles after it is issued, and the
+  // A write reaches the partitions' input registers five cycles after it is issued, and the
   // engines a cycle later.
-  localparam logic [2:0] FLUSH_CYCLES = 3'd5;
+  localparam logic [2:0] FLUSH_CYCLES = 3'd6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -56,7 +58,7 @@ module config_parser (
   logic [3:0]      command_legal;
   logic [3:0]      opcode;
   logic            table_hold;
-  logic [2:0]      drain_count;
+  logic [3:0]      drain_count;
   logic [2:0]      flush_count;
   logic [3:0]      busy_quarter;
   logic [1:0]      busy_half;
@@ -79,6 +81,10 @@ module config_parser (
   logic [3:0]      quarter_mask;
   logic [3:0][75:0] quarter_command;
   logic [3:0][9:0] quarter_enable;
+  logic [3:0][75:0] port_command;
+  logic [7:0]      port_write;
+  logic [7:0]      port_mask;
+  logic [7:0][4:0] port_enable;
 
   // command capture
   // Whether a mask command leaves every partition an engine is found while the beat is captured,
@@ -123,7 +129,7 @@ module config_parser (
       if (!hold) begin
         drain_count <= '0;
       end else if (drain_count != DRAIN_CYCLES) begin
-        drain_count <= drain_count + 3'd1;
+        drain_count <= drain_count + 4'd1;
       end
     end
   end
@@ -310,15 +316,43 @@ module config_parser (
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign cfg_write_valid[p] = quarter_write[p / 2];
-    assign cfg_write_target[p] = quarter_command[p / 2][75:72];
-    assign cfg_write_addr[p] = quarter_command[p / 2][71:64];
-    assign cfg_write_data[p] = quarter_command[p / 2][63:0];
-    assign cfg_engine_enable[p] = quarter_enable[p / 2][5 * (p % 2) +: 5];
+  // partition ports
+  // Each partition's valid, mask flag and enables leave a register of their own beside it, and the
+  // command a register for each block slot, in the same cycle.
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!quarter_rst_n[p / 2]) begin
+        port_write[p] <= 1'b0;
+        port_mask[p] <= 1'b0;
+        port_enable[p] <= '1;
+      end else begin
+        port_write[p] <= quarter_write[p / 2];
+        port_mask[p] <= quarter_mask[p / 2];
+        if (quarter_mask[p / 2]) begin
+          port_enable[p] <= quarter_enable[p / 2][5 * (p % 2) +: 5];
+        end
+      end
+    end
   end
 
-  assign cfg_presented = quarter_write | quarter_mask;
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (quarter_write[q]) begin
+        port_command[q] <= quarter_command[q];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    assign cfg_write_valid[p] = port_write[p];
+    assign cfg_write_target[p] = port_command[p / 2][75:72];
+    assign cfg_write_addr[p] = port_command[p / 2][71:64];
+    assign cfg_write_data[p] = port_command[p / 2][63:0];
+    assign cfg_engine_enable[p] = port_enable[p];
+  end
+
+  assign cfg_arriving = quarter_write | quarter_mask;
+  assign cfg_presented = port_write | port_mask;
   assign mask_loaded = root_mask;
 
 endmodule

@@ -1,9 +1,11 @@
 // Kpalime-DM top: eight shaping partitions in a row under the top's north and south strips. The
 // handshake pins, the distributors' engine slots and the configuration parser sit in the middle of
 // the die, each 80-bit block slot of the pins feeds the two partitions beneath it, and everything
-// that runs further is registered on the way: the dealing decisions once for each partition, and
-// table writes, enables, resets and BIST levels at each half and again at each quarter of the die.
-// The TAP and the BIST sequencer sit at the west end with the clock and reset pins.
+// that runs further is registered on the way: the dealing decisions in the middle, and table
+// writes, enables, resets and BIST levels at each half and again at each quarter of the die. Every
+// partition input then leaves a register beside its partition, and every partition output is
+// captured beside it. The TAP and the BIST sequencer sit at the west end with the clock and reset
+// pins.
 module kpalime_dm (
   input  logic [319:0] tx_in_data,
   input  logic         tx_in_valid,
@@ -45,6 +47,7 @@ module kpalime_dm (
   logic [319:0]     beat_data;
   logic             ready_next;
   logic             rx_beat_valid;
+  logic [3:0]       rx_slot_valid;
   logic [383:0]     rx_beat_amp;
   logic [3:0]       tx_amp_load;
   logic [3:0][95:0] tx_amp_next;
@@ -67,7 +70,8 @@ module kpalime_dm (
   logic         mask_rejected;
   logic         rx_overflow;
   logic [15:0]  discard_count;
-  logic [3:0]   cfg_presented;
+  logic [3:0]   cfg_arriving;
+  logic [7:0]   cfg_presented;
 
   // BIST and status
   logic         bist_hold;
@@ -122,6 +126,10 @@ module kpalime_dm (
   logic [7:0]       cfg_busy;
   logic             north_released;
   logic             south_released;
+  logic [7:0]       tx_deal_valid;
+  logic [7:0]       rx_deal_valid;
+  logic [7:0]       partition_busy;
+  logic [7:0]       bist_arriving;
   logic [7:0]       bist_run;
   logic [7:0]       bist_done;
   logic [7:0]       bist_fail;
@@ -162,6 +170,7 @@ module kpalime_dm (
     .beat_data    (beat_data),
     .ready_next   (ready_next),
     .rx_beat_valid(rx_beat_valid),
+    .rx_slot_valid(rx_slot_valid),
     .rx_beat_amp  (rx_beat_amp),
     .tx_amp_load  (tx_amp_load),
     .tx_amp_next  (tx_amp_next),
@@ -187,9 +196,11 @@ module kpalime_dm (
     .config_busy    (config_busy),
     .hold           (hold),
     .engine_mask    (engine_mask),
+    .mask_loaded    (mask_loaded),
     .config_capture (config_capture),
     .beat_held      (beat_held),
     .discard_count  (discard_count),
+    .deal_valid     (tx_deal_valid),
     .tx_block_valid (tx_block_valid),
     .tx_block_engine(tx_block_engine),
     .tx_block_data  (tx_block_data)
@@ -200,11 +211,13 @@ module kpalime_dm (
     .center_rst_n (center_rst_n[1]),
     .quarter_rst_n(quarter_rst_n),
     .beat_valid   (rx_beat_valid),
+    .slot_valid   (rx_slot_valid),
     .beat_amp     (rx_beat_amp),
     .allow        (allow),
     .engine_mask  (engine_mask),
     .mask_loaded  (mask_loaded),
     .overflow     (rx_overflow),
+    .deal_valid   (rx_deal_valid),
     .rx_amp_valid (rx_amp_valid),
     .rx_amp_engine(rx_amp_engine),
     .rx_amp_data  (rx_amp_data)
@@ -218,7 +231,7 @@ module kpalime_dm (
     .config_taken     (config_taken),
     .config_capture   (config_capture),
     .beat_held        (beat_held),
-    .partition_busy   (cfg_busy),
+    .partition_busy   (partition_busy),
     .bist_hold        (bist_hold),
     .tables_invalidate(tables_invalidate),
     .config_busy      (config_busy),
@@ -234,6 +247,7 @@ module kpalime_dm (
     .cfg_write_addr   (cfg_write_addr),
     .cfg_write_data   (cfg_write_data),
     .cfg_engine_enable(cfg_engine_enable),
+    .cfg_arriving     (cfg_arriving),
     .cfg_presented    (cfg_presented)
   );
 
@@ -284,6 +298,7 @@ module kpalime_dm (
     .rx_overflow                (rx_overflow),
     .mask_rejected              (mask_rejected),
     .discard_count              (discard_count),
+    .bist_arriving              (bist_arriving),
     .bist_run                   (bist_run),
     .bist_done                  (bist_done),
     .bist_fail                  (bist_fail)
@@ -356,11 +371,16 @@ module kpalime_dm (
       .rst_n          (quarter_rst_n[p / 2]),
       .test_mode      (test_mode),
       .partition_rst_n(partition_rst_n[p]),
+      .tx_arriving    (tx_deal_valid[p]),
+      .rx_arriving    (rx_deal_valid[p]),
+      .cfg_arriving   (cfg_arriving[p / 2]),
+      .bist_arriving  (bist_arriving[p]),
       .tx_presented   (tx_block_valid[p]),
       .rx_presented   (rx_amp_valid[p]),
-      .cfg_presented  (cfg_presented[p / 2]),
+      .cfg_presented  (cfg_presented[p]),
       .bist_presented (bist_run[p]),
       .partition_busy (cfg_busy[p]),
+      .busy           (partition_busy[p]),
       .partition_clk  (partition_clk[p]),
       .sram_enable    (sram_enable[p])
     );

@@ -22,9 +22,10 @@ package kpalime_pkg;
   localparam int PARTITION_TX_LATENCY = ENGINE_TX_LATENCY + 1;
   localparam int PARTITION_RX_LATENCY = ENGINE_RX_LATENCY + 1;
 
-  // pin to pin: pin register, distributor, partition input, partition, collector, pin register
-  localparam int TX_LATENCY = PARTITION_TX_LATENCY + 5;
-  localparam int RX_LATENCY = PARTITION_RX_LATENCY + 5;
+  // pin to pin: pin register, distributor, stage beside the partition, partition input, partition,
+  // collector, pin register
+  localparam int TX_LATENCY = PARTITION_TX_LATENCY + 6;
+  localparam int RX_LATENCY = PARTITION_RX_LATENCY + 6;
 
   // table-write targets
   localparam logic [3:0] TARGET_ROOT = 4'd0;

@@ -23,6 +23,7 @@ module pin_registers (
   output logic [319:0]       beat_data,
   input  logic               ready_next,
   output logic               rx_beat_valid,
+  output logic [3:0]         rx_slot_valid,
   output logic [383:0]       rx_beat_amp,
   input  logic [3:0]         tx_amp_load,
   input  logic [3:0][95:0]   tx_amp_next,
@@ -37,7 +38,6 @@ module pin_registers (
   logic tx_valid_register;
   logic rx_valid_register;
   logic take;
-  logic data_load;
 
   // TX input
   // Ready also drops right after a configuration beat is taken, from the pins themselves, because
@@ -61,7 +61,9 @@ module pin_registers (
   // taken or given once the reset is asserted.
   assign tx_in_ready = ready_register && north_released;
 
-  // one copy of the take for each block slot, next to its data
+  // One copy of the take for each block slot, for the clock gates of the slot's next stage. The
+  // data registers at the pins capture every cycle, because an enable from the handshake pins in
+  // the middle of the edge cannot reach gates spread along the whole edge within the cycle.
   for (genvar k = 0; k < 4; k++) begin : g_slot_taken
     always_ff @(posedge core_clk) begin
       if (!quarter_rst_n[k]) begin
@@ -72,15 +74,8 @@ module pin_registers (
     end
   end
 
-  // The data loads on the ready register without the reset cut, so that the enable of its clock
-  // gate has no path through the synchronizer's asynchronous clear. A beat loaded but not taken
-  // during a reset is never used.
-  assign data_load = tx_in_valid && ready_register;
-
   always_ff @(posedge core_clk) begin
-    if (data_load) begin
-      beat_data <= tx_in_data;
-    end
+    beat_data <= tx_in_data;
   end
 
   // RX input
@@ -92,10 +87,18 @@ module pin_registers (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (rx_in_valid) begin
-      rx_beat_amp <= rx_in_amp;
+  for (genvar k = 0; k < 4; k++) begin : g_rx_slot_valid
+    always_ff @(posedge core_clk) begin
+      if (!quarter_rst_n[k]) begin
+        rx_slot_valid[k] <= 1'b0;
+      end else begin
+        rx_slot_valid[k] <= rx_in_valid;
+      end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_beat_amp <= rx_in_amp;
   end
 
   // TX output

@@ -1,8 +1,9 @@
 // core_rst_n enters through the synchronizer at the west end and is carried in registers that
-// follow the floorplan, two to the middle of the die, one to each half and one to each quarter, so
-// that every partition and every top unit leaves reset in the same cycle: five registers after the
-// synchronizer each, the partition's own port register being the fifth for the partitions. The
-// middle, the halves and the quarters each have leaf registers for the top's units there.
+// follow the floorplan, two to the middle of the die, one to each half, one to each quarter and one
+// beside each partition, so that every partition and every top unit leaves reset in the same cycle:
+// six registers after the synchronizer each, the partition's own port register being the sixth for
+// the partitions. The middle, the halves and the quarters each have leaf registers for the top's
+// units there.
 module reset_control (
   input  logic       core_clk,
   input  logic       core_rst_n,
@@ -16,15 +17,18 @@ module reset_control (
 );
 
   logic       synchronized_rst_n;
-  logic [4:0] west_stage;
+  logic [5:0] west_stage;
   logic [1:0] trunk_stage;
-  logic [1:0] center_stage;
+  logic [2:0] center_stage;
   logic [2:0] center_leaf;
   logic [1:0] half_stage;
   logic [1:0] half_middle;
+  logic [1:0] half_late;
   logic [1:0] half_leaf;
   logic [3:0] quarter_stage;
+  logic [3:0] quarter_middle;
   logic [3:0] quarter_leaf;
+  logic [7:0] partition_stage;
 
   sync_cell u_sync (
     .clk    (core_clk),
@@ -50,27 +54,32 @@ module reset_control (
 
   // west end, for the BIST sequencer
   always_ff @(posedge core_clk) begin
-    west_stage <= {west_stage[3:0], synchronized_rst_n};
+    west_stage <= {west_stage[4:0], synchronized_rst_n};
   end
 
-  assign west_rst_n = west_stage[4];
+  assign west_rst_n = west_stage[5];
 
   // trunk to the middle
   always_ff @(posedge core_clk) begin
     trunk_stage <= {trunk_stage[0], synchronized_rst_n};
-    center_stage <= {center_stage[0], trunk_stage[1]};
-    center_leaf <= {3{center_stage[1]}};
+    center_stage <= {center_stage[1:0], trunk_stage[1]};
+    center_leaf <= {3{center_stage[2]}};
   end
 
-  // halves and quarters
+  // halves, quarters and partitions
   always_ff @(posedge core_clk) begin
     half_stage <= {2{trunk_stage[1]}};
     half_middle <= half_stage;
-    half_leaf <= half_middle;
+    half_late <= half_middle;
+    half_leaf <= half_late;
     for (int q = 0; q < 4; q++) begin
       quarter_stage[q] <= half_stage[q / 2];
     end
-    quarter_leaf <= quarter_stage;
+    quarter_middle <= quarter_stage;
+    quarter_leaf <= quarter_middle;
+    for (int p = 0; p < 8; p++) begin
+      partition_stage[p] <= quarter_stage[p / 2];
+    end
   end
 
   assign center_rst_n = center_leaf;
@@ -78,7 +87,7 @@ module reset_control (
   assign quarter_rst_n = quarter_leaf;
 
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign partition_rst_n[p] = quarter_stage[p / 2];
+    assign partition_rst_n[p] = partition_stage[p];
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // travels as a token on a delay line of the same latency as the dealt blocks, so a block that was not
 // dealt (invalid tables, table write, BIST or overflow) still has its place in the beat and comes out
 // there as 80 zero bits with its error flag set. The delay line is clocked only while it holds a
-// token or takes one.
+// token or takes one. Its last stage has a copy at each block slot, which opens the slot's clock
+// gate, and beats alternate between the even and the odd partitions, so a toggle register names the
+// partition that the slot takes its data from, and a partition's valid only sets the slot's valid.
 module rx_collector (
   input  logic               core_clk,
   input  logic               center_rst_n,
@@ -19,13 +21,14 @@ module rx_collector (
 
   import kpalime_pkg::*;
 
-  // from the RX input pin register to the middle of the north strip: dealing, partition stage,
-  // partition input register, the partition, and one stage less than the merge for the slot stage
-  // below
-  localparam int TOKEN_STAGES = PARTITION_RX_LATENCY + 2;
+  // From the RX input pin register to the cycle in which the partitions' results are at their
+  // ports: dealing, the stage beside the partition, partition input register and the partition.
+  localparam int TOKEN_STAGES = PARTITION_RX_LATENCY + 3;
 
   logic [TOKEN_STAGES-1:0] token;
   logic                    token_moving;
+  logic [3:0]              token_near;
+  logic [3:0]              odd_next;
   logic [3:0]              token_slot;
   logic [3:0]              merged_valid;
   logic [3:0][79:0]        merged_data;
@@ -53,9 +56,13 @@ module rx_collector (
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!quarter_rst_n[k]) begin
+        token_near[k] <= 1'b0;
+        odd_next[k] <= 1'b0;
         token_slot[k] <= 1'b0;
       end else begin
-        token_slot[k] <= token[TOKEN_STAGES-1];
+        token_near[k] <= token[TOKEN_STAGES-2];
+        odd_next[k] <= odd_next[k] ^ token_near[k];
+        token_slot[k] <= token_near[k];
       end
     end
   end
@@ -73,12 +80,9 @@ module rx_collector (
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (rx_block_valid[2 * k]) begin
-        merged_data[k] <= rx_block_data[2 * k];
-        merged_error[k] <= rx_block_error[2 * k];
-      end else if (rx_block_valid[2 * k + 1]) begin
-        merged_data[k] <= rx_block_data[2 * k + 1];
-        merged_error[k] <= rx_block_error[2 * k + 1];
+      if (token_near[k]) begin
+        merged_data[k] <= rx_block_data[2 * k + int'(odd_next[k])];
+        merged_error[k] <= rx_block_error[2 * k + int'(odd_next[k])];
       end
     end
   end
@@ -88,6 +92,16 @@ module rx_collector (
     assign rx_data_load[k] = token_slot[k];
     assign rx_data_next[k] = merged_valid[k] ? merged_data[k] : '0;
     assign rx_error_next[k] = token_slot[k] && (!merged_valid[k] || merged_error[k]);
+  end
+
+  // a block comes only with its beat's token and from the partition named
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (quarter_rst_n[k]) begin
+        assert (!rx_block_valid[2 * k + int'(!odd_next[k])]);
+        assert (token_near[k] || !rx_block_valid[2 * k + int'(odd_next[k])]);
+      end
+    end
   end
 
 endmodule

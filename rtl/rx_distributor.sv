@@ -4,17 +4,20 @@
 // (invalid tables, a table write or BIST) or when its partition has no enabled engine free; the
 // latter is an overflow. The collector returns every block that was not dealt as an error in place.
 // A partition is offered a block at most every other cycle, so its engine is chosen a cycle ahead.
-// Each block slot holds its amplitudes only in the cycles where one of its partitions is dealt.
+// Decisions are registered in the middle and again next to each partition, and the amplitudes wait
+// in two slot stages to match, loading on copies of the pin's valid that travel with them.
 module rx_distributor (
   input  logic                core_clk,
   input  logic                center_rst_n,
   input  logic [3:0]          quarter_rst_n,
   input  logic                beat_valid,
+  input  logic [3:0]          slot_valid,
   input  logic [383:0]        beat_amp,
   input  logic                allow,
   input  logic [39:0]         engine_mask,
   input  logic                mask_loaded,
   output logic                overflow,
+  output logic [7:0]          deal_valid,
   output logic [7:0]          rx_amp_valid,
   output logic [7:0][2:0]     rx_amp_engine,
   output logic [7:0][95:0]    rx_amp_data
@@ -43,6 +46,9 @@ module rx_distributor (
   logic [383:0]         beat_held;
   logic [3:0]           stage_load;
   logic [3:0][2:0]      stage_engine;
+  logic [7:0]           local_load;
+  logic [3:0]           held_valid;
+  logic [3:0][95:0]     slot_amp;
 
   // The mask copy lags the parser's by two cycles, so that a newly enabled engine is enabled at
   // its partition two cycles before its first block arrives there.
@@ -147,21 +153,21 @@ module rx_distributor (
     end
   end
 
-  // partition stages
+  // decisions in the middle
   // The two partitions under a block slot share its engine register, and their valids load with
   // it on a deal and once more to fall.
   for (genvar k = 0; k < 4; k++) begin : g_stage
     assign stage_load[k] = dealt[2 * k] || dealt[2 * k + 1]
-                        || rx_amp_valid[2 * k] || rx_amp_valid[2 * k + 1];
+                        || deal_valid[2 * k] || deal_valid[2 * k + 1];
   end
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!quarter_rst_n[k]) begin
-        rx_amp_valid[2 * k +: 2] <= '0;
+      if (!center_rst_n) begin
+        deal_valid[2 * k +: 2] <= '0;
         stage_engine[k] <= '0;
       end else if (stage_load[k]) begin
-        rx_amp_valid[2 * k +: 2] <= dealt[2 * k +: 2];
+        deal_valid[2 * k +: 2] <= dealt[2 * k +: 2];
         for (int e = 0; e < 5; e++) begin
           if (pick[2 * k + int'(parity)][e]) begin
             stage_engine[k] <= 3'(e);
@@ -171,17 +177,59 @@ module rx_distributor (
     end
   end
 
+  // partition ports
+  // Every partition's valid and engine leave a register of their own beside it.
+  for (genvar p = 0; p < 8; p++) begin : g_local
+    assign local_load[p] = deal_valid[p] || rx_amp_valid[p];
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!quarter_rst_n[p / 2]) begin
+        rx_amp_valid[p] <= 1'b0;
+      end else if (local_load[p]) begin
+        rx_amp_valid[p] <= deal_valid[p];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (deal_valid[p]) begin
+        rx_amp_engine[p] <= stage_engine[p / 2];
+      end
+    end
+  end
+
+  // slot stages
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (dealt[2 * k] || dealt[2 * k + 1]) begin
+      if (slot_valid[k]) begin
         beat_held[96 * k +: 96] <= beat_amp[96 * k +: 96];
       end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!quarter_rst_n[k]) begin
+        held_valid[k] <= 1'b0;
+      end else begin
+        held_valid[k] <= slot_valid[k];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (held_valid[k]) begin
+        slot_amp[k] <= beat_held[96 * k +: 96];
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign rx_amp_engine[p] = stage_engine[p / 2];
-    assign rx_amp_data[p] = beat_held[96 * (p / 2) +: 96];
+    assign rx_amp_data[p] = slot_amp[p / 2];
   end
 
 endmodule

@@ -4,8 +4,8 @@
 // only when the beat that may be taken now and the beat that ready would admit both find their
 // engines free when they are dealt. Whether each class of partitions has its next engines free is
 // registered a cycle before ready needs it, so ready itself is a small choice among four flags.
-// Decisions go out through one register for each partition, the beat's data waits one cycle in
-// beat_held, and payload taken while the tables are invalid is dropped and counted.
+// Decisions are registered in the middle and again next to each partition, the beat's data waits
+// in two slot stages to match, and payload taken while the tables are invalid is dropped and counted.
 module tx_distributor (
   input  logic                core_clk,
   input  logic                center_rst_n,
@@ -21,9 +21,11 @@ module tx_distributor (
   input  logic                config_busy,
   input  logic                hold,
   input  logic [39:0]         engine_mask,
+  input  logic                mask_loaded,
   output logic [1:0]          config_capture,
   output logic [319:0]        beat_held,
   output logic [15:0]         discard_count,
+  output logic [7:0]          deal_valid,
   output logic [7:0]          tx_block_valid,
   output logic [7:0][2:0]     tx_block_engine,
   output logic [7:0][79:0]    tx_block_data
@@ -37,6 +39,10 @@ module tx_distributor (
   logic                 discard;
   logic                 parity;
   logic [7:0]           dealt;
+  logic [7:0][4:0][4:0] successor;
+  logic [7:0][4:0][4:0] successor_next;
+  logic [7:0]           first_enabled_now;
+  logic [7:0][4:0]      first_successor;
   logic [7:0][4:0]      first_engine;
   logic [7:0][4:0]      second_engine;
   logic [7:0][4:0]      first_next;
@@ -45,10 +51,12 @@ module tx_distributor (
   logic [7:0]           first_move;
   logic [7:0]           second_move;
   logic [7:0][4:0][3:0] slot_count;
-  logic [7:0][4:0]      free_soon_next;
+  logic [7:0][4:0]      slot_ending;
+  logic [7:0]           first_free_dealt;
+  logic [7:0]           first_free_kept;
+  logic [7:0]           second_free_dealt;
+  logic [7:0]           second_free_kept;
   logic [7:0]           slot_active;
-  logic [7:0]           first_free_next;
-  logic [7:0]           second_free_next;
   logic [1:0]           class_first_free;
   logic [1:0]           class_second_free;
   logic [7:0][4:0]      free_soon_now;
@@ -60,6 +68,9 @@ module tx_distributor (
 
   logic [3:0]           stage_load;
   logic [3:0][2:0]      stage_engine;
+  logic [7:0]           local_load;
+  logic [3:0]           slot_valid;
+  logic [3:0][79:0]     slot_data;
 
   assign deal = payload_taken && tables_valid;
   assign discard = payload_taken && !tables_valid;
@@ -68,29 +79,55 @@ module tx_distributor (
     assign dealt[p] = deal && parity == p[0];
   end
 
+  // successor table
+  // For every partition and engine, the next enabled engine after it in round-robin order, kept in
+  // registers that load only after a mask change. The engine choices below are then one-hot
+  // selections from registers. The table lags the mask by a cycle, which falls in the flush after a
+  // mask command while ready is low, and a stale choice is moved on again in the next cycle.
+  for (genvar p = 0; p < 8; p++) begin : g_successor
+    for (genvar e = 0; e < 5; e++) begin : g_engine
+      engine_pick u_successor (
+        .start     (5'b00001 << ((e + 1) % 5)),
+        .candidates(engine_mask[5 * p +: 5]),
+        .pick      (successor_next[p][e])
+      );
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < 5; e++) begin
+        if (!center_rst_n) begin
+          successor[p][e] <= 5'b00001 << ((e + 1) % 5);
+        end else if (mask_loaded) begin
+          successor[p][e] <= successor_next[p][e];
+        end
+      end
+    end
+  end
+
   // next engines
   // The first engine is always enabled, so a beat is dealt to it without a search. After a mask
-  // change it moves on to the first enabled engine at or after it. The second engine follows the
-  // first a cycle late. It is read only when its class is dealt, which is never in the cycle after
-  // that class was dealt, because the parity moves on. Both registers load only when their next
-  // value can differ: the first on a deal or when it has been disabled, the second when its pick
-  // differs from what it holds.
+  // change it moves on to its successor once it has been disabled. The second engine is the first
+  // one's successor a cycle late. It is read only when its class is dealt, which is never in the
+  // cycle after that class was dealt, because the parity moves on. Both registers load only when
+  // their next value can differ: the first on a deal or when it has been disabled, the second when
+  // its pick differs from what it holds.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      first_successor[p] = '0;
+      for (int e = 0; e < 5; e++) begin
+        first_successor[p] |= successor[p][e] & {5{first_engine[p][e]}};
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_pick
-    engine_pick u_first (
-      .start     (first_engine[p]),
-      .candidates(engine_mask[5 * p +: 5]),
-      .pick      (first_enabled[p])
-    );
-
+    assign first_enabled_now[p] = |(first_engine[p] & engine_mask[5 * p +: 5]);
+    assign first_enabled[p] = first_enabled_now[p] ? first_engine[p] : first_successor[p];
     assign first_next[p] = dealt[p] ? second_engine[p] : first_enabled[p];
-    assign first_move[p] = dealt[p] || !(|(first_engine[p] & engine_mask[5 * p +: 5]));
-
-    engine_pick u_second (
-      .start     ({first_engine[p][3:0], first_engine[p][4]}),
-      .candidates(engine_mask[5 * p +: 5]),
-      .pick      (second_next[p])
-    );
-
+    assign first_move[p] = dealt[p] || !first_enabled_now[p];
+    assign second_next[p] = first_successor[p];
     assign second_move[p] = second_next[p] != second_engine[p];
   end
 
@@ -148,16 +185,19 @@ module tx_distributor (
   // free engines a cycle ahead
   // An engine is free soon when its slot ends within two cycles, which is when the earliest beat
   // that ready can still admit would reach it, that is when its count is two or less. The flags
-  // are those of the next cycle's engines and counts, so they use the next values of the
-  // registers above.
+  // are those of the next cycle's engines and counts. Each is found both for a deal of its class now
+  // and for none, and the deal only chooses between them, so that it stays off the deeper logic.
   for (genvar p = 0; p < 8; p++) begin : g_free
     for (genvar e = 0; e < 5; e++) begin : g_engine
-      assign free_soon_next[p][e] = !(dealt[p] && first_engine[p][e]) && slot_count[p][e] <= 4'd3;
+      assign slot_ending[p][e] = slot_count[p][e] <= 4'd3;
     end
 
-    assign first_free_next[p] = |(first_next[p] & free_soon_next[p]);
-    assign second_free_next[p] = |(second_next[p] & free_soon_next[p])
-                              && |(second_next[p] & ~first_next[p]);
+    assign first_free_dealt[p] = |(second_engine[p] & ~first_engine[p] & slot_ending[p]);
+    assign first_free_kept[p] = |(first_enabled[p] & slot_ending[p]);
+    assign second_free_dealt[p] = |(second_next[p] & ~first_engine[p] & slot_ending[p])
+                               && |(second_next[p] & ~second_engine[p]);
+    assign second_free_kept[p] = |(second_next[p] & slot_ending[p])
+                              && |(second_next[p] & ~first_enabled[p]);
   end
 
   always_ff @(posedge core_clk) begin
@@ -166,14 +206,17 @@ module tx_distributor (
       class_second_free <= '1;
     end else begin
       for (int q = 0; q < 2; q++) begin
-        class_first_free[q] <= first_free_next[q]
-                             & first_free_next[q + 2]
-                             & first_free_next[q + 4]
-                             & first_free_next[q + 6];
-        class_second_free[q] <= second_free_next[q]
-                              & second_free_next[q + 2]
-                              & second_free_next[q + 4]
-                              & second_free_next[q + 6];
+        if (dealt[q]) begin
+          class_first_free[q] <= &{first_free_dealt[q + 6], first_free_dealt[q + 4],
+                                   first_free_dealt[q + 2], first_free_dealt[q]};
+          class_second_free[q] <= &{second_free_dealt[q + 6], second_free_dealt[q + 4],
+                                    second_free_dealt[q + 2], second_free_dealt[q]};
+        end else begin
+          class_first_free[q] <= &{first_free_kept[q + 6], first_free_kept[q + 4],
+                                   first_free_kept[q + 2], first_free_kept[q]};
+          class_second_free[q] <= &{second_free_kept[q + 6], second_free_kept[q + 4],
+                                    second_free_kept[q + 2], second_free_kept[q]};
+        end
       end
     end
   end
@@ -206,25 +249,49 @@ module tx_distributor (
     end
   end
 
-  // partition stages
+  // decisions in the middle
   // The two partitions under a block slot share its engine register, and their valids load with
   // it on a deal and once more to fall.
   for (genvar k = 0; k < 4; k++) begin : g_stage
-    assign stage_load[k] = deal || tx_block_valid[2 * k] || tx_block_valid[2 * k + 1];
+    assign stage_load[k] = deal || deal_valid[2 * k] || deal_valid[2 * k + 1];
   end
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!quarter_rst_n[k]) begin
-        tx_block_valid[2 * k +: 2] <= '0;
+      if (!center_rst_n) begin
+        deal_valid[2 * k +: 2] <= '0;
         stage_engine[k] <= '0;
       end else if (stage_load[k]) begin
-        tx_block_valid[2 * k +: 2] <= dealt[2 * k +: 2];
+        deal_valid[2 * k +: 2] <= dealt[2 * k +: 2];
         for (int e = 0; e < 5; e++) begin
           if (first_engine[2 * k + int'(parity)][e]) begin
             stage_engine[k] <= 3'(e);
           end
         end
+      end
+    end
+  end
+
+  // partition ports
+  // Every partition's valid and engine leave a register of their own beside it.
+  for (genvar p = 0; p < 8; p++) begin : g_local
+    assign local_load[p] = deal_valid[p] || tx_block_valid[p];
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!quarter_rst_n[p / 2]) begin
+        tx_block_valid[p] <= 1'b0;
+      end else if (local_load[p]) begin
+        tx_block_valid[p] <= deal_valid[p];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (deal_valid[p]) begin
+        tx_block_engine[p] <= stage_engine[p / 2];
       end
     end
   end
@@ -239,7 +306,9 @@ module tx_distributor (
     end
   end
 
-  // Each block slot keeps the beat taken a cycle ago.
+  // slot stages
+  // Each block slot keeps the beat taken a cycle ago, and then passes it on beside its partitions
+  // in step with their valids, loading on a copy of the take that travels with it.
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (slot_taken[k]) begin
@@ -248,9 +317,26 @@ module tx_distributor (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!quarter_rst_n[k]) begin
+        slot_valid[k] <= 1'b0;
+      end else begin
+        slot_valid[k] <= slot_taken[k];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (slot_valid[k]) begin
+        slot_data[k] <= beat_held[80 * k +: 80];
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_partition
-    assign tx_block_engine[p] = stage_engine[p / 2];
-    assign tx_block_data[p] = beat_held[80 * (p / 2) +: 80];
+    assign tx_block_data[p] = slot_data[p / 2];
   end
 
   // every dealt engine is free, and the flags agree with the engines
@@ -277,6 +363,9 @@ module tx_distributor (
         if (center_rst_n && dealt[p] && first_engine[p][e]) begin
           assert (slot_count[p][e] == 4'd0);
         end
+      end
+      if (center_rst_n && dealt[p]) begin
+        assert (|(first_engine[p] & engine_mask[5 * p +: 5]));
       end
     end
   end

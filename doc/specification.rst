@@ -290,16 +290,16 @@ Ready
 ``tx_in_ready`` is driven from a register at its pin. It is computed in the middle of
 the die from a copy of every engine's 10-cycle slot: a count for each engine, the first
 and second enabled engine that each partition would take next in round-robin order, and
-the class (b mod 2) of the next payload beat to be dealt. The core sees a beat one
-cycle after it is taken, so ready for the next cycle has to cover two beats that the
-core has not seen, the one that may be taken now and the one that ready would admit.
-Ready goes high only if, whether or not the beat now is taken, every partition that
-either beat would reach has its engine free in the cycle the beat is dealt. The engine choice reads a successor table (for every engine, the next
-and second-next enabled engine of its partition in round-robin order), which is loaded
-only after a mask change, so the flags are a shallow function of registers. With all
-engines enabled, every slot ends exactly when the next block for that engine arrives,
-so a beat is taken every cycle. With two engines a partition, ready paces the source to
-40% of the beats.
+the class (b mod 2) of the next payload beat to be dealt. The core sees a beat one cycle
+after it is taken, so ready for the next cycle has to cover two beats that the core has
+not seen, the one that may be taken now and the one that ready would admit. Ready goes
+high only if, whether or not the beat now is taken, every partition that either beat
+would reach has its engine free in the cycle the beat is dealt. The engine choice reads
+a successor table (for every engine, the next and second-next enabled engine of its
+partition in round-robin order), which is loaded only after a mask change, so the flags
+are a shallow function of registers. With all engines enabled, every slot ends exactly
+when the next block for that engine arrives, so a beat is taken every cycle. With two
+engines a partition, ready paces the source to 40% of the beats.
 
 Because the synchronous reset reaches the pin registers only some cycles after
 ``core_rst_n`` falls, the handshake outputs are also cut by synchronizers cleared

@@ -65,3 +65,25 @@ give that figure.
      - -
      - 3,293
      - `placement-1 <placement-1.rst>`_
+   * - place-2
+     - top
+     - c3fe4b7
+     - placement
+     - +30.4
+     - 0
+     - -
+     - 0
+     - -
+     - 3,900
+     - `placement-2 <placement-2.rst>`_
+   * - signoff-1
+     - partition
+     - c3fe4b7
+     - sign-off (GDS)
+     - -299.6
+     - -13,600
+     - +2.3
+     - 0
+     - 0
+     - 16,169
+     - `signoff-partition-1 <signoff-partition-1.rst>`_

@@ -74,7 +74,7 @@ give that figure.
      - -
      - 0
      - -
-     - 3,900
+     - 4,335
      - `placement-2 <placement-2.rst>`_
    * - signoff-1
      - partition

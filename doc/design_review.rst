@@ -8,13 +8,14 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 6 30 8 28 16 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - Root cumulative counts above 2^48 wrap in 48 bits, so index 2^48 - 1 searches to
        x = 22 and 46% of indices shape wrongly. An RX block with first-half energy 15
@@ -25,6 +26,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        flags x >= 15 and an index of 2^48 or more.
      - model test (every root interval's ends, 2^48 - 1), ``test=workload`` edge vectors,
        ``test=rx_errors``
+     - passes
    * - R2
      - Matcher and dematcher reads meet on the root SRAM when parity is counted from each
        block's start, and in 45% of slots at line rate with a global parity alone.
@@ -33,6 +35,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        wrong parity waits one cycle, one that did not wait is held one cycle at the output.
      - engine assertion (no SRAM with two requests in a cycle) in every bench run,
        ``test=workload``
+     - passes
    * - R3
      - RX has no ready, so under full RX load the engines never empty and a table write
        or mask change never drains.
@@ -41,6 +44,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        ``rx_out_error``. A mask change needs no drain, and an engine gate closes only when
        the engine is both disabled and empty.
      - ``test=table_write``, ``test=partial``
+     - passes
    * - R4
      - After a reset the tables are invalid. If ready follows the engines no
        configuration beat enters, and if ready is high a held payload beat blocks the
@@ -49,6 +53,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - While the tables are invalid, ready stays high, configuration beats are parsed and
        payload beats are discarded and counted.
      - ``test=core_reset``
+     - passes
    * - R5
      - A TAP reset in mid-BIST releases traffic onto partly overwritten tables with no
        error flag, and BIST started without waiting for blocks in flight.
@@ -57,6 +62,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        partitions' controllers through the crossing, and any BIST that starts leaves the
        tables invalid until reloaded.
      - ``test=tap_reset``
+     - passes
    * - R6
      - The table broadcast misses gated partitions and disabled engines, so the first
        load is lost and a widened mask shapes from zero tables.
@@ -64,12 +70,14 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A table write opens every partition, engine and SRAM for its cycles whatever the
        mask.
      - ``test=mask_widen``
+     - passes
    * - R7
      - At partial load with RX at line rate, dropped blocks leave no trace in rx_out.
      - moderate
      - A dropped block comes out in its place as zero with ``rx_out_error``, and a sticky
        overflow bit is set.
      - ``test=rx_errors``
+     - passes
    * - R8
      - 1,408 bus bits running the length of the die would take 90% of M6 over a 100 um
        row, and 1 mm of unrepeated M6 takes about 910 ps.
@@ -78,6 +86,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        each block slot feeds only the two partitions beneath it, registered and repeated
        in the strips.
      - the top's placement and global route (M6 track use under the bus strips)
+     - placement met (+30.4 ps); M6 track use not yet measured
    * - R9
      - Against the ideal clock, a north output keeps 368 ps for about 650 ps of insertion.
      - serious
@@ -85,12 +94,14 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        registers hang on leaves of equal depth so that they stay within 30 ps of their
        mean.
      - signoff's clocks and slack checks at the top
+     - not yet run at the top
    * - R10
      - The root search step has about 480 ps of logic and wire, not 580.
      - moderate
      - The budget is restated, the BIST mux is counted, the address mux has two inputs
        and the launch register's Vt is chosen against the SLVT limit.
      - the partition's placed timing at SS
+     - partition placement met; sign-off misses elsewhere (-300 ps)
    * - R11
      - The IR analysis would carry three times the specified SRAM power, since the kit's
        SRAM Liberty charges every clock edge.
@@ -98,23 +109,27 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A run-time copy of each SRAM Liberty without power groups, power.macro_mw at the
        specified figures, and SRAM clocks gated per access.
      - the partition's signoff power and ir checks
+     - passes (28.8 mW of macro power)
    * - R12
      - With three bump rows a checkerboard puts both nets under each M9 strap.
      - moderate
      - Whole bump columns alternate VDD and VSS.
      - the top's ir check with the bump sites as sources
+     - not yet run at the top
    * - R13
      - The engine-count rule could pick six engines, which gives 144 SRAMs.
      - moderate
      - The count stays at 5, and the first synthesis's cell count corrects the planned
        size.
      - the first synthesis's cell count in the specification
+     - recorded (88,309 cells)
    * - R14
      - Level 2 cannot start one slot behind the root, because the root quotient takes
        more than one slot.
      - minor
      - The specification gives the real stage depth.
      - engine assertion (constant latency), the bench's latency check
+     - passes (87 and 29 cycles)
    * - 2.1
      - Payload sent right after the last table write is accepted while the tables are
        still invalid, and discarded.
@@ -122,6 +137,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - After the "tables complete" command is taken, ready stays low until every engine
        holds valid tables. Only payload taken before it is discarded.
      - ``test=core_reset``
+     - passes
    * - 2.2
      - An engine mask of zero makes ready low for good, so the packet that would undo it
        can never be taken.
@@ -129,6 +145,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - The mask resets to all engines, and a mask that leaves a partition with no engine
        is rejected with a sticky status bit.
      - ``test=mask_widen``
+     - passes
    * - 2.3
      - The drop between the top's via stacks and the partition's straps is counted at
        neither level if the partition's supply pins are ideal sources.
@@ -136,12 +153,14 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - The via-stack landing points are an interface between the levels. The partition's
        run is fed only at those points, and the top's draws each partition's current there.
      - both levels' ir checks
+     - partition passes (0.26%); top not yet run
    * - 2.4
      - A two-flop release synchronizer on trst_n makes the TAP miss the first TCK edges
        after release, so the host reads no IDCODE.
      - serious
      - trst_n resets the TAP state machine directly, on assertion and release.
      - ``test=tap_reset``
+     - passes
    * - 2.5
      - A core reset during BIST leaves the TAP and the partitions' controllers in
        disagreement, and the run either restarts over a table reload or never ends.
@@ -149,3 +168,4 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A TAP-side flag captures core_rst_n asynchronously. It ends the run as aborted,
        releases the hold, and a new BIST instruction is needed to start again.
      - ``test=bist``
+     - passes

@@ -58,15 +58,15 @@ and cross 2^48, and it flags an index of 2^48 or more.
 Table sizes
 ~~~~~~~~~~~
 
-=======================================  ====================  =======  ======  ==========
-table                                    where                 entries  width   used words
-=======================================  ====================  =======  ======  ==========
-root D_32(22, x), x = 0..15              root SRAM, 256 x 64   16       49      16 of 256
-root divisors M_16(22 - x), x = 0..14    root SRAM             15       31      15 of 256
-level 2 exact C_16(E, x), E <= 14        SRAM A, 128 x 64      240      25      120 of 128
-level 2 bounded D_16(B, x), 8 <= B <= 22 SRAM B, 128 x 64      225      31      113 of 128
-N_8, M_8, N_4, M_4, N_2, M_2             flops in each engine  88       3 to 16
-=======================================  ====================  =======  ======  ==========
+========================================  ====================  =======  =======  ==========
+table                                     where                 entries  width    used words
+========================================  ====================  =======  =======  ==========
+root D_32(22, x), x = 0..15               root SRAM, 256 x 64   16       49       16 of 256
+root divisors M_16(22 - x), x = 0..14     root SRAM             15       31       15 of 256
+level 2 exact C_16(E, x), E <= 14         SRAM A, 128 x 64      240      25       120 of 128
+level 2 bounded D_16(B, x), 8 <= B <= 22  SRAM B, 128 x 64      225      31       113 of 128
+N_8, M_8, N_4, M_4, N_2, M_2              flops in each engine  88       3 to 16
+========================================  ====================  =======  =======  ==========
 
 SRAM A holds a row of eight words for each E, so that its address is {E, p} with no
 adder. Each row holds C_16(E, x) for x = 1 to 16 (beyond x = E the count stays at

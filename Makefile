@@ -199,8 +199,8 @@ signoff: | $(BUILD)
 
 # Continuous integration. The flow takes each level as far as it goes, and must reach the stage
 # that CI_REACH names for that level. Every other step must pass.
-CI_REACH_$(PARTITION) ?= floorplan
-CI_REACH_$(TOP) ?= floorplan
+CI_REACH_$(PARTITION) ?= finish
+CI_REACH_$(TOP) ?= finish
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
 
 ci: | $(BUILD)

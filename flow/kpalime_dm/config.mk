@@ -17,6 +17,7 @@ export SDC_FILE = $(REPO_ROOT)/constraints/kpalime_dm.sdc
 # routed layout
 export PARTITION_RESULTS ?= $(REPO_ROOT)/build/flow/shaping_partition/results/asap7/shaping_partition/base
 export PARTITION_LEF ?= $(PARTITION_RESULTS)/shaping_partition.lef
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/6_final.gds
 
 # libraries
 export ASAP7_USE_VT ?= RVT LVT SLVT
@@ -68,6 +69,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# Clock tree, built as the partition's is (see its settings). The tree builder balances each
+# partition's clock pin against the insertion delay that the partition's timing view gives.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
 
 # routing layers, with M8 and M9 for the supply alone
 export MIN_ROUTING_LAYER = M2

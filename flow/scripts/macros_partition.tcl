@@ -35,11 +35,14 @@ proc column_rank {inst} {
 }
 
 set column_width 0.0
-set column_height 0.0
+# The lowest read-data pin of an SRAM lies at its bottom edge, too near an SRAM below it for
+# the router. A row's height between the SRAMs of a column gives it room.
+set gap [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set column_height [expr {-$gap}]
 foreach inst [dict get $engines [lindex [dict keys $engines] 0]] {
   set master [$inst getMaster]
   set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
-  set column_height [expr {$column_height + [$master getHeight] / double($dbu)}]
+  set column_height [expr {$column_height + [$master getHeight] / double($dbu) + $gap}]
 }
 
 # Columns and logic strips alternate as L0 S0 S1 L1 L2 S2 S3 L3 L4 S4. Even columns face
@@ -64,6 +67,7 @@ foreach engine [lsort -integer [dict keys $engines]] {
     place_macro -macro_name [$inst getName] -location [list $column_west $top] \
       -orientation $orientation
     $inst setPlacementStatus FIRM
+    set top [expr {$top - $gap}]
   }
   incr index
 }

@@ -46,6 +46,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_partition.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/engine_regions.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/landing_pins.tcl
 export PARTITION_STRAP_WIDTH = 0.216
@@ -62,9 +63,30 @@ export SCAN_CHAIN_LIMIT = 2000
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/engine_regions_release.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
-# routing layers
+# Clock tree. Clock wires are estimated on M5, where the trunks run, and the tree is built of
+# low-Vt BUFx12f, which keeps insertion short. Every SRAM sits behind its wrapper's clock gate,
+# so the tree builder balances it as a leaf of its engine's register tree, not on a macro tree
+# of its own. Taking the SRAMs' clock pins off while the tree was built clocked them 60 ps
+# after their registers and lost 50 ps of setup, so they stay on. The tree's nets get no
+# non-default rule: with double spacing two trunks detoured to three times their length
+# around the SRAM columns. Timing is repaired after the tree (cts_finish.tcl), once the
+# constraints have been read again against it. The hold margin covers what flat timing with
+# the top adds.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
+export GRT_SETUP_SLACK_MARGIN = -60
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

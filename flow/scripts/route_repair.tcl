@@ -1,0 +1,40 @@
+# Timing repair on extracted parasitics, and the nets it touched routed again
+#
+# Global-route estimates miss the routed partition by up to 180 ps either way around the SRAM
+# columns, so the last setup repair works on the extracted wires. Each reroute moves some
+# wires again, so it takes up to three rounds. Hold met before it, with the margin, and only
+# what setup repair takes back is mended after. The detailed route's session holds no
+# dont-use list, and without one repair picked delay cells as buffers.
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc reroute {} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  read_extraction 5_2_route_repaired
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+read_extraction 5_2_route_extracted
+report_worst_slack -max
+report_worst_slack -min
+
+for {set round 0} {$round < 3 && [sta::worst_slack -max] < 0} {incr round} {
+  global_route -start_incremental
+  repair_timing_helper -setup
+  reroute
+}
+
+if {[sta::worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0
+  reroute
+}

@@ -119,6 +119,11 @@ flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
 flow_run = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)/$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/$(1).v) NUM_CORES=$(FLOW_CORES)
 
+# The stock flow copies the netlist with its old date, so each later stage would start again from
+# synthesis. Every stage after the floorplan therefore holds the copied netlist as it is; the
+# floorplan stage copies it afresh.
+flow_hold = $(if $(filter-out floorplan,$(2)),$(foreach file,1_2_yosys.v 1_2_yosys.sdc,-o $(abspath $(call flow_results,$(1))/$(file))))
+
 # flow_stage(stage, stage before)
 define flow_stage
 $(FLOW_WORK)/%/stamps/$(1).sha: $(if $(2),$(FLOW_WORK)/%/stamps/$(2).done,$$$$(BUILD)/synth/$$$$*/$$$$*.v) FORCE
@@ -126,8 +131,8 @@ $(FLOW_WORK)/%/stamps/$(1).sha: $(if $(2),$(FLOW_WORK)/%/stamps/$(2).done,$$$$(B
 
 $(FLOW_WORK)/%/stamps/$(1).done: $(FLOW_WORK)/%/stamps/$(1).sha
 	rm -f $$@
-	$$(call flow_run,$$*) clean_$(1) > /dev/null
-	$$(call flow_run,$$*) $(1) 2>&1 | tail -n 20
+	$$(call flow_run,$$*) $$(call flow_hold,$$*,$(1)) clean_$(1) > /dev/null
+	$$(call flow_run,$$*) $$(call flow_hold,$$*,$(1)) $(1) 2>&1 | tail -n 20
 	cp $$< $$@
 
 $(1)-partition: $(FLOW_WORK)/$(PARTITION)/stamps/$(1).done
@@ -159,7 +164,7 @@ $(FLOW_WORK)/$(PARTITION)/stamps/views.sha: $(FLOW_WORK)/$(PARTITION)/stamps/$(V
 $(FLOW_WORK)/$(PARTITION)/stamps/views.done: $(FLOW_WORK)/$(PARTITION)/stamps/views.sha
 	rm -f $@
 	for corner in $(VIEW_CORNERS); do \
-	  $(call flow_run,$(PARTITION)) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	  $(call flow_run,$(PARTITION)) $(call flow_hold,$(PARTITION),views) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
 	    VIEW_SOURCE=$(view_source_$(VIEW_STAGE)) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    | tail -n 3 || exit 1; \
 	done
@@ -195,7 +200,7 @@ signoff: | $(BUILD)
 	$(MAKE) --no-print-directory checks; \
 	own=$$?; \
 	[[ $$partition -eq 0 && $$top -eq 0 && $$own -eq 0 ]]
-.PHONY: signoff
+.PHONY: signoff flow-results flow-results-bad
 
 # Continuous integration. The flow takes each level as far as it goes, and must reach the stage
 # that CI_REACH names for that level. Every other step must pass.
@@ -216,6 +221,7 @@ ci: | $(BUILD)
 	$(MAKE) --no-print-directory flow-reach-$(TOP)
 	$(MAKE) --no-print-directory early
 	$(PYTHON) $(FLOORPLAN_CHECK)
+	$(MAKE) --no-print-directory flow-results
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-bad
 
@@ -231,6 +237,20 @@ flow-reach-%: FORCE
 	order=" synth $(FLOW_STAGES) "; \
 	later=" $${order#* $(CI_REACH_$*) } "; \
 	[[ $$reached == $(CI_REACH_$*) || "$$later" == *" $$reached "* ]]
+
+# Negative slack or a router violation in a level's last flow report fails unless signoff/pending
+# lists it (LEVEL:slack, LEVEL:routing).
+flow-results:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) checks/flow_result.py --level $$level --report $(FLOW_WORK)/$$level/reports/asap7/$$level/base/6_finish.rpt \
+	    --drc $(FLOW_WORK)/$$level/reports/asap7/$$level/base/5_route_drc.rpt || status=1; \
+	done; \
+	exit $$status
+
+flow-results-bad:
+	$(PYTHON) checks/flow_result.py --level bad --report tests/cases/checks/flow_result/6_finish.rpt \
+	  --drc tests/cases/checks/flow_result/5_route_drc.rpt --pending tests/cases/checks/flow_result/pending
 
 FORCE:
 
@@ -256,7 +276,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv,check-$(check)-bad) \
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -356,6 +376,8 @@ equiv-layout-top: LEVEL := $(TOP)
 equiv-layout-partition equiv-layout-top: equiv-layout-%: $$(CHECKS)/layout/$$(LEVEL).v
 	$(call equivalence,$(LEVEL),$<,$(BUILD)/synth/$(LEVEL),$(CHECK_FILES_$(LEVEL)),$(CHECK_BOXES_$(LEVEL)),$(CHECK_CLOCKS_$(LEVEL)),$(CHECKS)/equiv/$(LEVEL)-layout,scan_out,scan_en=0 test_mode=0)
 
+check-flow-bad: flow-results-bad
+
 check-equiv-bad: SYNTH_THREADS := $(CHECK_THREADS)
 check-equiv-bad:
 	$(call synthesize,counter,$(CHECKS)/equiv-bad/synth,$(CHECK_CASES)/counter_fault.sv,,,$(CHECK_CASES)/counter.sdc)
@@ -368,10 +390,11 @@ BAD_EXPECT_gating := FAIL gating: whole design
 BAD_EXPECT_known := tx_in_ready unknown
 BAD_EXPECT_scan := scan_out[1]: 3 flops, 0 bits known too early
 BAD_EXPECT_equiv := counter: equivalence exit 1
+BAD_EXPECT_flow := FAIL flow bad setup
 checks-bad:
 	@mkdir -p $(CHECKS)
 	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan equiv,\
+	$(foreach check,slvt gating known scan equiv flow,\
 	  log=$(CHECKS)/check-$(check)-bad.log; \
 	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \

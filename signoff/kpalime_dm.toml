@@ -125,10 +125,10 @@ from = ["u_bist_sequencer.u_snapshot.snapshot_*"]
 reason = "status words held from the load before the acknowledge changes, copied in tck only after the synchronized acknowledge has changed"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan, ties the test enable of every clock gate that synthesis inferred to test_mode, and stitches the chains after global placement"
 
 [power]
 # Bump sites, five points on the M9 straps under each bump, as flow/scripts/supply_sources.tcl

@@ -59,10 +59,10 @@ lib = { typical = "build/synth/macros/fakeram7_128x64.lib" }
 model = ["rtl/sim/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan, ties the test enable of every clock gate that synthesis inferred to test_mode, and stitches the chains after global placement"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5

@@ -87,3 +87,14 @@ give that figure.
      - 0
      - 16,169
      - `signoff-partition-1 <signoff-partition-1.rst>`_
+   * - scan-se
+     - partition
+     - 7e66178
+     - clock tree (route failed)
+     - -
+     - -
+     - -
+     - -
+     - 64 to 72
+     - -
+     - `scan-enable <scan-enable.rst>`_

@@ -128,7 +128,7 @@ reason = "status words held from the load before the acknowledge changes, copied
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan, ties the test enable of every clock gate that synthesis inferred to test_mode, and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; test_mode is held low with scan_en because it opens the clock gates"
 
 [power]
 # Bump sites, five points on the M9 straps under each bump, as flow/scripts/supply_sources.tcl

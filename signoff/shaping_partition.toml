@@ -62,7 +62,7 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan, ties the test enable of every clock gate that synthesis inferred to test_mode, and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; test_mode is held low with scan_en because it opens the clock gates"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5

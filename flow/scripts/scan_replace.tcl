@@ -54,6 +54,3 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 923 "$swapped flops replaced by scan flops, $kept synchronizer first stages kept"
-
-# test enables of the clock gates
-source [file join [file dirname [info script]] clock_gate_test.tcl]

@@ -149,7 +149,12 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The requirement is 3% per rail at 1.25 times full-load power, which is 2.4% at full-load
-power. The partition gets 0.6% and the top 1.8%, since their drops add. For IR, an SRAM
+power. The partition gets 0.6% and the top 1.8%, since their drops add. So that the drop
+between the top's via stacks and the partition's straps is counted once, the landing
+points of the stacks are an interface between the levels, fixed in
+``flow/power_interface.mk``. The partition's supply pins are its M5 straps inside those
+landing rows and nowhere else (700 pin shapes a rail), so its own IR run is fed only
+there, and the top's run draws each partition's current at the same points. For IR, an SRAM
 draws 2.5 mW (256 x 64) or 1.6 mW (128 x 64) at full load and nothing when disabled,
 which is 28.5 mW a partition. These figures are estimates, because the kit's SRAMs have
 a typical view only. The kit's SRAM Liberty charges 1.345 pJ on every clock edge (about

@@ -339,7 +339,9 @@ Size
 The first synthesis, at the slow corner with all three thresholds, gave 88,309 cells
 for the partition (20,115 flops) and 13,516 for the top with the partitions as black
 boxes. With high effort the partition is 85,016 cells (20,850 flops, of which 6,880 um2
-of 20,542 um2 is SRAM) and the top 12,634 cells. The plan's estimate of 39,000 a
+of 20,542 um2 is SRAM) and the top 12,634 cells. After the change to twelve scan chains
+the partition synthesizes to 83,728 cells with the same flops, and the top, after its
+timing changes, to 16,980. The plan's estimate of 39,000 a
 partition assumed an engine of about 7,000 cells. The engine came out at about 18,800
 cells, mainly because levels 3 and 4 compute their cumulative counts from the flop
 tables with many small products in each 10-cycle slot (about 6,500 cells), the
@@ -354,3 +356,25 @@ The scan chains follow from the flop count. At most 2,000 flops a chain, 20,850 
 partition need at least 11 chains, so the partition has 12 (about 1,740 flops each).
 The top has one chain for each partition chain, seven of its own and one for the tck
 registers, 104 in all.
+
+Floorplan
+---------
+
+The partition's outline follows from the first synthesis at the 62% starting
+utilization. Its 13,805 um2 of cells need 22,266 um2 of rows at 62%, and the 15 SRAMs
+add 7,123 um2 and their halos about 720 um2, so the core needs 30,109 um2. With eight
+partitions in a row, channels and strips, the whole die is about 10:1 when the
+partition's height h satisfies 10h^2 + 322h = 8 x 30,109, which gives h = 140 um. The
+core is therefore 216.0 x 140.4 um (520 rows, and 100 strap pitches across), and the
+partition's die 218.16 x 142.56 um. This is larger than the plan's 200 x 100 um, because
+the partition has about twice the planned cell area.
+
+Each engine is an SRAM column (one 256 x 64 and two 128 x 64 macros, 16.72 um wide),
+and columns face their logic in pairs, since the macros' pins are on their left edge.
+Payload ports sit on the partition's north edge and amplitude ports on its south edge.
+
+The top's die is 1,827.36 x 182.52 um (10.0:1): eight partitions with 8.64 um channels
+and 10.8 um at each end, a 21.6 um north strip and a 16.2 um south strip. The
+partitions route to M5 and the top to M7. M8 and M9 carry power only. Bumps lie on a
+50 um grid of 36 columns and three rows, whole columns alternately VDD and VSS, with
+five M9 straps under each column and M8 straps across them.

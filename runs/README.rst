@@ -98,3 +98,25 @@ give that figure.
      - 64 to 72
      - -
      - `scan-enable <scan-enable.rst>`_
+   * - flow-1
+     - partition
+     - 76d677a
+     - GDS
+     - -10.1
+     - -306
+     - +9.6
+     - 0
+     - 0
+     - 16,296
+     - `flow-1 <flow-1.rst>`_
+   * - flow-1
+     - top
+     - 76d677a
+     - GDS
+     - -71.7
+     - -5,001
+     - -52.2
+     - 19
+     - 7
+     - -
+     - `flow-1 <flow-1.rst>`_

@@ -1,0 +1,86 @@
+# Kpalime-DM
+
+Kpalime-DM is the shell-mapping matcher and dematcher of a 400G coherent DSP, in ASAP7 at
+1.41 GHz (709 ps). On the transmit side it turns each 48-bit index into 32 amplitude
+levels whose shell energy stays within 22, and on the receive side it turns 32 decided
+amplitudes back into the index, at 180 G amplitudes/s each way. It is eight copies of one
+hardened partition (`shaping_partition`, five shaping engines with three SRAMs each, 120
+SRAMs in all) under a top level (`kpalime_dm`).
+
+![The top level after routing: eight partitions in one row between the north and south strips](runs/kpalime_dm_final.png)
+
+The partition alone is in `runs/shaping_partition_final.png`.
+
+**Not signed off.** Both levels reach GDS, and the partition has had one whole sign-off
+run (SIGNOFF FAIL, 24 checks passed and 4 failed). The figures below come from commit
+76d677a unless a row says otherwise, and each names its run.
+
+## Targets
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
+| partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
+| setup at SS, 5% OCV | 0 ps or more | partition -299.6 ps (sign-off, commit c3fe4b7) and -10.1 ps (flow); top -71.7 ps (flow) | runs/signoff-partition-1.rst; `make flow-results` |
+| hold at SS and FF | 0 ps or more | partition +2.3 ps (sign-off, FF) and +9.6 ps (flow); top -52.2 ps (flow, SS) | same |
+| port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
+| clock skew through the hierarchy | 120 ps at most | partition alone 34.9 ps; through both levels not measured | partition sign-off |
+| SLVT share | 28% at most | 12.2% of 839,433 instances of the routed layouts | `make check-slvt` |
+| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
+| idle power | 15% of full load at most | not measured | - |
+| partial-load power | 50% of full load at most | not measured | - |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | not checked by a run | - |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.26% at full-load power (0.32% at 1.25 times); top not run | partition sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 90%, top 90% and 100% | runs/function-checks.rst |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.8% | runs/function-checks.rst |
+| size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
+
+## Closed and open
+
+Closed: the specification with its review table, the reference model and its vectors,
+the whole RTL at full size, the testbench (nine runs, all passing), constraints for the
+three modes, synthesis, floorplan, power grid, scan insertion, clock tree, routing and
+GDS at both levels, the partition's timing views, the project's own checks of SLVT
+share, gated flops, unknown outputs after reset, scan shift and equivalence, and CI.
+
+Open, each listed with its figure in `signoff/pending`: setup and slew at the
+partition's sign-off, the gate-level runs, the top's timing and its router shorts, the
+top's whole sign-off run, flat timing and skew through both levels, idle and
+partial-load power, the SRAM-enable check, the top's scan chains and BIST on the final
+netlist. RTL freeze has not been declared.
+
+## Building and testing
+
+The test command, which `.ci/run` calls after installing what it needs, is
+
+    make ci
+
+It runs the reference model's test, the sign-off command's `lock`, `design`, `bench`,
+`mutants` and `coverage` checks at both levels, synthesis, the flow at full size through
+GDS at both levels, the early sign-off run on each level's placed layout, the floorplan
+and scan check, a check of each level's last flow report against `signoff/pending`, and
+the project's own checks, each of which is also run once on a bad input. `make signoff`
+takes both levels to GDS and runs the whole sign-off command at each level and the own
+checks. It runs outside CI.
+
+The project needs the machine's `signoff` command, which is the project's sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, Yosys, KLayout
+and Python 3. Synthesis, place and route, the four-state simulator and the equivalence
+checker are the team's own tools. `tools/README.rst` names them, their versions and the
+step that each one runs.
+
+## Where things are
+
+| folder | content |
+| --- | --- |
+| `doc/` | specification, interface, integration notes, design review |
+| `model/` | reference model of the shaping code and its test |
+| `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds macro and cell models for simulation |
+| `tb/` | top-level testbench; its runs are listed in `tb/runs.txt` |
+| `tests/` | generated table load and vectors (`tests/cases/`), unit benches (`tests/units/`) |
+| `constraints/` | SDC of each level, for the modes func, shift and bist |
+| `flow/` | flow settings and scripts: floorplan, pins, power grid, scan, clock tree, repair |
+| `checks/` | the project's own checks of targets that the sign-off command does not measure |
+| `signoff/` | sign-off configurations, the specification's limits, and the open items |
+| `tools/` | everything that names the team's own tools |
+| `runs/` | table of runs and a record of each run that decided something |

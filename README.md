@@ -40,12 +40,15 @@ run (SIGNOFF FAIL, 24 checks passed and 4 failed). The figures below come from c
 Closed: the specification with its review table, the reference model and its vectors,
 the whole RTL at full size, the testbench (nine runs, all passing), constraints for the
 three modes, synthesis, floorplan, power grid, scan insertion, clock tree, routing and
-GDS at both levels, the partition's timing views, the project's own checks of SLVT
-share, gated flops, unknown outputs after reset, scan shift and equivalence, and CI.
+GDS at both levels, the partition's timing views, the project's own checks (SLVT share,
+gated flops, unknown outputs after reset, scan shift, equivalence and the flow's
+results, each seen to fail on a bad input), and CI.
 
 Open, each listed with its figure in `signoff/pending`: setup and slew at the
-partition's sign-off, the gate-level runs, the top's timing and its router shorts, the
-top's whole sign-off run, flat timing and skew through both levels, idle and
+partition's sign-off, the gate-level runs, the scan chains (no partition chain shifts,
+because synthesis ties the test enable of the clock gates it infers low), the top's
+timing and its router shorts, the equivalence of the top's routed netlist with its RTL,
+the top's whole sign-off run, flat timing and skew through both levels, idle and
 partial-load power, the SRAM-enable check, the top's scan chains and BIST on the final
 netlist. RTL freeze has not been declared.
 

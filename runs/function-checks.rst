@@ -11,8 +11,8 @@ level      bench                      coverage               mutants caught
 =========  =========================  =====================  ====================
 partition  12 of 12 items, 114 s      99.7% lines,           93% of 30, 90% of 20
                                       99.6% branches         control, 595 s
-top        9 of 9 runs (earlier run)  99.5% lines,           90% of 30, 100% of
-                                      97.8% branches         20 control, 662 s
+top        13 of 13 items, 77 s       99.5% lines,           93% of 30, 95% of 20
+                                      97.9% branches         control, 580 s
 =========  =========================  =====================  ====================
 
 Lines from the partition's report::
@@ -24,14 +24,16 @@ Lines from the partition's report::
     PASS  mutants      2 of 2 items passed, 595 s
     figures: bench_tx_amplitudes_per_cycle=127.87 bench_rx_amplitudes_per_cycle=127.87
 
-The top's mutant run (on commit 5db1e64's RTL) and its coverage run (commit bcb1285)
-came before the top's timing changes. CI runs all of these at both levels on every
-landing.
+The top's figures are from a run on the RTL of commit c3fe4b7 too, at eight cores. An
+earlier draw on commit 5db1e64's RTL caught 90% and 100%. CI runs all of these at both
+levels on every landing.
 
 Survivors
 ---------
 
-Seven mutants survived in the two draws. The bars allow for them, and each still wants
+Seven mutants survived in the partition's draw and the top's first draw, and three in
+the top's second draw (an engine gate's test enable, a partition index bit in the RX
+merge, and one slot's load stuck at 1 in the RX distributor). The bars allow for them, and each still wants
 a better test. None is listed as proved harmless.
 
 * ``shaping_level4.sv:105``, bit 6 of a level-4 product stuck at 0. A level-4 product

@@ -31,8 +31,8 @@ run (SIGNOFF FAIL, 24 checks passed and 4 failed). The figures below come from c
 | partial-load power | 50% of full load at most | not measured | - |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | not checked by a run | - |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.26% at full-load power (0.32% at 1.25 times); top not run | partition sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 90%, top 90% and 100% | runs/function-checks.rst |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.8% | runs/function-checks.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 90%, top 93% and 95% | runs/function-checks.rst |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
 
 ## Closed and open

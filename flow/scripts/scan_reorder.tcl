@@ -45,23 +45,44 @@ proc next_flop {net} {
 }
 
 # The pin that carries a net on to a scan output port: the port itself, or the input of the
-# buffer in front of it
+# first of the buffers in front of it. Repair can put one buffer on both the last flop's logic
+# and the port, so the walk goes back from the port and stops at the first net with another
+# load. Moving a shared buffer would hand that logic to the chain's new last flop.
 proc port_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} {
-      return $bterm
+  set pin $port
+  set current [$port getNet]
+  set alone 1
+  for {set depth 0} {$depth < 64 && $current ne "NULL"} {incr depth} {
+    if {$current eq $net} {
+      return $pin
     }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-            && [port_load [$output getNet] $port] ne ""} {
-          return $iterm
-        }
+    set loads [llength [$current getBTerms]]
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    if {$alone && $loads == 1} {
+      set pin $input
+    } else {
+      set alone 0
+    }
+    set current [$input getNet]
   }
   return ""
 }

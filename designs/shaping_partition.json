@@ -3,6 +3,7 @@
   "files": [
     "rtl/kpalime_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_watch.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/shaping_tables.sv",

@@ -16,6 +16,11 @@ package kpalime_pkg;
   // engine slot
   localparam int SLOT_CYCLES = 10;
 
+  // The simulator's checks begin once a reset has been low this many cycles in a row, longer than
+  // any reset pipeline is deep (eight registers from core_rst_n to an engine, the synchronizer's
+  // two among them).
+  localparam int RESET_SEEN_CYCLES = 16;
+
   // fixed latencies, input register to output register, in core_clk cycles
   localparam int ENGINE_TX_LATENCY = 81;
   localparam int ENGINE_RX_LATENCY = 23;

@@ -95,9 +95,19 @@ module rx_collector (
   end
 
   // a block comes only with its beat's token and from the partition named
+  bit [3:0] checked;
+
+  for (genvar k = 0; k < 4; k++) begin : g_watch
+    reset_watch u_watch (
+      .clk  (core_clk),
+      .rst_n(quarter_rst_n[k]),
+      .known(checked[k])
+    );
+  end
+
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (quarter_rst_n[k]) begin
+      if (quarter_rst_n[k] && checked[k]) begin
         assert (!rx_block_valid[2 * k + int'(!odd_next[k])]);
         assert (token_near[k] || !rx_block_valid[2 * k + int'(odd_next[k])]);
       end

@@ -256,21 +256,39 @@ module shaping_engine (
   assign bist_rdata_exact = exact_rdata;
   assign bist_rdata_bounded = bounded_rdata;
 
-  // Checks for the simulator. No SRAM sees two requests in a cycle: each side reads only in its
-  // own parity, and a table write or BIST access never meets a read.
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  // Checks for the simulator, from the time the reset has acted, and a latency later for those that
+  // look back. No SRAM sees two requests in a cycle: each side reads only in its own parity, and a
+  // table write or BIST access never meets a read.
+  bit reset_known;
+  bit history_known;
+
+  reset_watch u_reset_watch (
+    .clk  (engine_clk),
+    .rst_n(core_rst_n),
+    .known(reset_known)
+  );
+
+  reset_watch #(
+    .HISTORY(ENGINE_TX_LATENCY)
+  ) u_history_watch (
+    .clk  (engine_clk),
+    .rst_n(core_rst_n),
+    .known(history_known)
+  );
+
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !reset_known)
     (matcher_root_read | matcher_exact_read | matcher_bounded_read) |-> even_cycle);
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !reset_known)
     (dematcher_root_read | dematcher_exact_read | dematcher_bounded_read) |-> !even_cycle);
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !reset_known)
     maintenance |-> !(root_function_read | exact_function_read | bounded_function_read));
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !reset_known)
     !(cfg_write_valid & bist_active));
 
   // Every block leaves exactly the specified number of cycles after it came in
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !history_known)
     tx_out_valid == $past(tx_in_valid, ENGINE_TX_LATENCY));
-  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge engine_clk) disable iff (core_rst_n !== 1'b1 || !history_known)
     rx_out_valid == $past(rx_in_valid, ENGINE_RX_LATENCY));
 
 endmodule

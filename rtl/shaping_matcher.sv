@@ -90,7 +90,15 @@ module shaping_matcher (
   assign busy = (queue_count != 4'd0) | held | tx_out_valid;
 
   // Eight entries hold the blocks of 81 cycles at one block per slot; a longer latency needs more.
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  bit reset_known;
+
+  reset_watch u_reset_watch (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .known(reset_known)
+  );
+
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_known)
     tx_in_valid |-> (queue_count != 4'(QUEUE_DEPTH)) || complete);
 
   // root split

@@ -48,9 +48,19 @@ module tx_collector (
   assign tx_valid_next = merged_valid[1];
 
   // a block comes only from the partition named
+  bit [3:0] checked;
+
+  for (genvar k = 0; k < 4; k++) begin : g_watch
+    reset_watch u_watch (
+      .clk  (core_clk),
+      .rst_n(quarter_rst_n[k]),
+      .known(checked[k])
+    );
+  end
+
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (quarter_rst_n[k]) begin
+      if (quarter_rst_n[k] && checked[k]) begin
         assert (!tx_amp_valid[2 * k + int'(!odd_next[k])]);
       end
     end

@@ -353,18 +353,26 @@ module tx_distributor (
     end
   end
 
+  bit checked;
+
+  reset_watch u_watch (
+    .clk  (core_clk),
+    .rst_n(center_rst_n),
+    .known(checked)
+  );
+
   always_ff @(posedge core_clk) begin
-    if (center_rst_n) begin
+    if (center_rst_n && checked) begin
       assert (class_first_free == class_first_now);
       assert (class_second_free == class_second_now);
     end
     for (int p = 0; p < 8; p++) begin
       for (int e = 0; e < 5; e++) begin
-        if (center_rst_n && dealt[p] && first_engine[p][e]) begin
+        if (center_rst_n && checked && dealt[p] && first_engine[p][e]) begin
           assert (slot_count[p][e] == 4'd0);
         end
       end
-      if (center_rst_n && dealt[p]) begin
+      if (center_rst_n && checked && dealt[p]) begin
         assert (|(first_engine[p] & engine_mask[5 * p +: 5]));
       end
     end

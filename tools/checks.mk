@@ -43,3 +43,15 @@ define equivalence
 	  grep -h "Verdict" run.log | tail -n 1 | cut -c 1-400 && \
 	  [[ $$status -eq 0 ]]
 endef
+
+# layout_integrity(database, constraints, modes, folder, libraries): a log a mode of the layout's
+# constraints, macros, supplies and routes
+define layout_integrity
+	@test -f $(1) || { echo "$(1) is missing: the level has no layout yet"; exit 1; }
+	mkdir -p $(4)
+	for mode in $(3); do \
+	  CHECK_DATABASE=$(1) CHECK_SDC=$(2) CHECK_MODE=$$mode CHECK_LIBS='$(strip $(5))' $(LAYPNR) -no_init -no_splash \
+	    -threads $(CHECK_THREADS) -exit checks/layout_integrity.tcl > $(4)/$$mode.log 2>&1 \
+	    || { tail -n 20 $(4)/$$mode.log; exit 1; }; \
+	done
+endef

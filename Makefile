@@ -239,18 +239,40 @@ flow-reach-%: FORCE
 	[[ $$reached == $(CI_REACH_$*) || "$$later" == *" $$reached "* ]]
 
 # Negative slack or a router violation in a level's last flow report fails unless signoff/pending
-# lists it (LEVEL:slack, LEVEL:routing).
+# lists it (LEVEL:slack, LEVEL:routing), and so do, in the finished layout, a constraint of any mode
+# that matches nothing, an unconstrained endpoint, an illegal macro or cell, an unconnected supply
+# and an unrouted net (integrity:LEVEL:ITEM).
+INTEGRITY_MODES := func shift bist
+INTEGRITY_LIBS_$(PARTITION) = $(SYNTH_CELL_LIBS) $(SRAM_LIBS)
+INTEGRITY_LIBS_$(TOP) = $(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(call flow_results,$(PARTITION))/$(PARTITION)_slow.lib
+integrity_logs = $(foreach mode,$(INTEGRITY_MODES),$(mode)=$(1)/$(mode).log)
+
 flow-results:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(PYTHON) checks/flow_result.py --level $$level --report $(FLOW_WORK)/$$level/reports/asap7/$$level/base/6_finish.rpt \
 	    --drc $(FLOW_WORK)/$$level/reports/asap7/$$level/base/5_route_drc.rpt || status=1; \
+	  $(MAKE) --no-print-directory flow-integrity-$$level || status=1; \
 	done; \
 	exit $$status
+
+flow-integrity-%: FORCE
+	$(call layout_integrity,$(call flow_results,$*)/6_final.odb,constraints/$*.sdc,$(INTEGRITY_MODES),$(CHECKS)/integrity/$*,$(INTEGRITY_LIBS_$*))
+	$(PYTHON) checks/layout_integrity.py --level $* --logs $(call integrity_logs,$(CHECKS)/integrity/$*) --scan-off func bist
 
 flow-results-bad:
 	$(PYTHON) checks/flow_result.py --level bad --report tests/cases/checks/flow_result/6_finish.rpt \
 	  --drc tests/cases/checks/flow_result/5_route_drc.rpt --pending tests/cases/checks/flow_result/pending
+
+# the partition's layout under constraints that name what it lacks, and the log of a broken layout
+check-integrity-bad:
+	$(call layout_integrity,$(call flow_results,$(PARTITION))/6_final.odb,$(CHECK_CASES)/integrity/unmatched.sdc,func,$(CHECKS)/integrity-bad,$(INTEGRITY_LIBS_$(PARTITION)))
+	$(PYTHON) checks/layout_integrity.py --level bad --logs func=$(CHECKS)/integrity-bad/func.log \
+	  --pending $(CHECK_CASES)/flow_result/pending
+
+check-layout-bad:
+	$(PYTHON) checks/layout_integrity.py --level bad --logs func=$(CHECK_CASES)/integrity/broken_layout.log \
+	  --pending $(CHECK_CASES)/flow_result/pending
 
 FORCE:
 
@@ -276,7 +298,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow,check-$(check)-bad) \
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow integrity layout,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -391,10 +413,12 @@ BAD_EXPECT_known := tx_in_ready unknown
 BAD_EXPECT_scan := scan_out[1]: 3 flops, 0 bits known too early
 BAD_EXPECT_equiv := counter: equivalence exit 1
 BAD_EXPECT_flow := FAIL flow bad setup
+BAD_EXPECT_integrity := constraints match nothing
+BAD_EXPECT_layout := 3 signal nets without wires
 checks-bad:
 	@mkdir -p $(CHECKS)
 	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan equiv flow,\
+	$(foreach check,slvt gating known scan equiv flow integrity layout,\
 	  log=$(CHECKS)/check-$(check)-bad.log; \
 	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \

@@ -21,6 +21,18 @@ define layout_netlist
 	  -exit checks/write_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 endef
 
+# flat_inputs(settings, log): a level's netlist and extracted parasitics from its routed database
+define flat_inputs
+	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing_inputs.tcl > $(2) 2>&1 \
+	  || { tail -n 20 $(2); exit 1; }
+endef
+
+# flat_timing(settings, log): one corner of the flat timing check. Its facts file, which
+# checks/flat_timing.py judges, shows whether the session ran to its end.
+define flat_timing
+	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(2) 2>&1 || true
+endef
+
 # Equivalence of a netlist with the RTL. The checker refuses paths through a link and inputs in its
 # own folder, so it runs in the real path of the work folder with its inputs one folder below.
 # equivalence(top, netlist, synthesis folder, sources, black boxes, clocks, work folder, removed ports, constants)

@@ -283,7 +283,7 @@ FORCE:
 
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
-OWN_CHECKS := check-slvt check-gating check-known check-scan equiv equiv-layout
+OWN_CHECKS := check-slvt check-gating check-known check-scan equiv equiv-layout check-flat
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -298,7 +298,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow integrity layout,check-$(check)-bad) \
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow integrity layout flat,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -406,6 +406,67 @@ check-equiv-bad:
 	mv $(CHECKS)/equiv-bad/synth/netlist.v $(CHECKS)/equiv-bad/synth/counter.v
 	$(call equivalence,counter,$(CHECKS)/equiv-bad/synth/counter.v,$(CHECKS)/equiv-bad/synth,$(CHECK_CASES)/counter.sv,,clk,$(CHECKS)/equiv-bad/run,,)
 
+# Flat timing across both levels: the top's routed netlist with every partition instance bound to
+# the partition's, each copy with its own extracted parasitics, under the top's constraints, in one
+# session a corner. Other layouts come in by FLAT_PARTITION_DATABASE and FLAT_TOP_DATABASE, and
+# other inputs by the netlist, parasitics and constraint variables.
+FLAT := $(BUILD)/flat
+FLAT_OUT ?= $(FLAT)
+FLAT_PARTITION_DATABASE ?= $(call flow_results,$(PARTITION))/6_final.odb
+FLAT_TOP_DATABASE ?= $(call flow_results,$(TOP))/6_final.odb
+FLAT_PARTITION_NETLIST ?= $(FLAT)/$(PARTITION).v
+FLAT_TOP_NETLIST ?= $(FLAT)/$(TOP).v
+FLAT_PARTITION_SPEF ?= $(FLAT)/$(PARTITION).spef
+FLAT_TOP_SPEF ?= $(FLAT)/$(TOP).spef
+FLAT_PARTITION_MODULE ?= $(PARTITION)
+FLAT_TOP_MODULE ?= $(TOP)
+FLAT_SDC ?= constraints/$(TOP).sdc
+FLAT_MODE ?= func
+FLAT_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+FLAT_SKEW_LIMIT_PS ?= 120
+
+# the kit's views of a corner (SS or FF) at every threshold, and the SRAMs' typical views
+flat_libraries = $(foreach vt,$(THRESHOLDS), \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz) $(SRAM_LIBS)
+
+# flat_settings(corner, kit corner)
+flat_settings = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(call flat_libraries,$(2)))' FLAT_FACTS=$(FLAT_OUT)/$(1).facts \
+  FLAT_TOP=$(FLAT_TOP_MODULE) FLAT_PARTITION=$(FLAT_PARTITION_MODULE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK=core_clk \
+  FLAT_TYPICAL_ONLY='$(SRAMS)' FLAT_LISTED_PATHS=5 SIGNOFF_MODE=$(FLAT_MODE)
+
+$(FLAT)/$(PARTITION).v: FORCE
+	@test -f $(FLAT_PARTITION_DATABASE) || { echo "$(FLAT_PARTITION_DATABASE) is missing: the partition has no routed layout"; exit 1; }
+	@mkdir -p $(@D)
+	$(call flat_inputs,FLAT_DATABASE=$(FLAT_PARTITION_DATABASE) FLAT_NETLIST=$@ FLAT_SPEF=$(FLAT)/$(PARTITION).spef FLAT_RULES=$(FLAT_RULES),$@.log)
+
+$(FLAT)/$(TOP).v: FORCE
+	@test -f $(FLAT_TOP_DATABASE) || { echo "$(FLAT_TOP_DATABASE) is missing: the top has no routed layout"; exit 1; }
+	@mkdir -p $(@D)
+	$(call flat_inputs,FLAT_DATABASE=$(FLAT_TOP_DATABASE) FLAT_NETLIST=$@ FLAT_SPEF=$(FLAT)/$(TOP).spef FLAT_RULES=$(FLAT_RULES),$@.log)
+
+# Inputs named from elsewhere are not made here: the session reports any that is missing.
+check-flat: $(filter $(FLAT)/%,$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)) $(SRAM_LIBS)
+	@mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/slow.facts $(FLAT_OUT)/fast.facts
+	$(call flat_timing,$(call flat_settings,slow,SS),$(FLAT_OUT)/slow.log)
+	$(call flat_timing,$(call flat_settings,fast,FF),$(FLAT_OUT)/fast.log)
+	$(PYTHON) checks/flat_timing.py --corner slow=$(FLAT_OUT)/slow.facts --corner fast=$(FLAT_OUT)/fast.facts \
+	  --skew-limit-ps $(FLAT_SKEW_LIMIT_PS) --out $(FLAT_OUT)/summary.txt
+
+# two copies of a partition whose clock pin reaches its registers through four hold buffers
+FLAT_BAD_CASE := $(CHECK_CASES)/flat_timing/late_clock
+check-flat-bad:
+	$(MAKE) --no-print-directory check-flat FLAT_OUT=$(FLAT)/bad FLAT_SDC=$(FLAT_BAD_CASE).sdc \
+	  FLAT_TOP_MODULE=late_clock_top FLAT_TOP_NETLIST=$(FLAT_BAD_CASE)_top.v FLAT_TOP_SPEF=$(FLAT_BAD_CASE)_top.spef \
+	  FLAT_PARTITION_MODULE=late_clock_partition FLAT_PARTITION_NETLIST=$(FLAT_BAD_CASE)_partition.v \
+	  FLAT_PARTITION_SPEF=$(FLAT_BAD_CASE)_partition.spef
+
 # Every check must fail on its bad input, with the message that names the fault.
 BAD_EXPECT_slvt := FAIL slvt: whole design
 BAD_EXPECT_gating := FAIL gating: whole design
@@ -415,10 +476,11 @@ BAD_EXPECT_equiv := counter: equivalence exit 1
 BAD_EXPECT_flow := FAIL flow bad setup
 BAD_EXPECT_integrity := constraints match nothing
 BAD_EXPECT_layout := 3 signal nets without wires
+BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
 checks-bad:
 	@mkdir -p $(CHECKS)
 	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan equiv flow integrity layout,\
+	$(foreach check,slvt gating known scan equiv flow integrity layout flat,\
 	  log=$(CHECKS)/check-$(check)-bad.log; \
 	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \

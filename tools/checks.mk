@@ -6,7 +6,7 @@ EQUIV_WALL_S ?= 3600
 
 # simulate(files list, top, log, options): a four-state run; it fails on an error or an assertion
 define simulate
-	$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) $(4) > $(3) 2>&1 \
+	$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) --build-threads 1 $(4) > $(3) 2>&1 \
 	  || { grep -v "^ *Time:" $(3) | tail -n 20; exit 1; }
 endef
 

@@ -283,7 +283,7 @@ FORCE:
 
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
-OWN_CHECKS := check-slvt check-gating check-known check-scan equiv equiv-layout check-flat
+OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -298,7 +298,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan equiv flow integrity layout flat,check-$(check)-bad) \
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -360,6 +360,50 @@ check-scan: $(SCAN_NETLIST)
 
 check-scan-bad:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECK_CASES)/scan_gate_closed.v SCAN_WORK=$(CHECKS)/scan-bad
+
+# The final layouts' netlists, for the checks that simulate both levels together. A final layout
+# kept elsewhere is named by FINAL_DATABASE_LEVEL.
+FINAL_DATABASE_$(PARTITION) ?= $(call latest_database,$(PARTITION))
+FINAL_DATABASE_$(TOP) ?= $(call latest_database,$(TOP))
+$(CHECKS)/final/%.v: FORCE
+	$(call layout_netlist,$(FINAL_DATABASE_$*),$@)
+
+# Scan shift through every chain of the top with the partition's netlist in every partition: the
+# partitions' chains on the first ports, the top's own core chains, and the tck chain on the last.
+# The plan is the specification's Size section, with at most 2,000 flops a chain.
+SCAN_TOP_NETLIST ?= $(CHECKS)/final/$(TOP).v
+SCAN_TOP_PARTITION ?= $(CHECKS)/final/$(PARTITION).v
+SCAN_TOP_PLAN ?= --partitions 8 --partition-chains 12 --own-chains 7 --clock-chains tck --limit 2000
+SCAN_TOP_WORK ?= $(CHECKS)/scan-top
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_PARTITION)
+	$(PYTHON) checks/scan_top.py $(SCAN_TOP_NETLIST) --partition $(SCAN_TOP_PARTITION) --out $(SCAN_TOP_WORK) \
+	  $(SCAN_TOP_PLAN) --sram-models $(filter rtl/sim/fakeram%,$(SIM_MODELS))
+	cd $(SCAN_TOP_WORK) && $(call simulate,files.f,scan_top_tb,sim.log,$(NETLIST_SIM_OPTIONS))
+	$(PYTHON) checks/scan_top.py --out $(SCAN_TOP_WORK) --verdict
+
+check-scan-top-bad:
+	$(MAKE) --no-print-directory check-scan-top SCAN_TOP_NETLIST=$(CHECK_CASES)/scan_top/small_top.v \
+	  SCAN_TOP_PARTITION=$(CHECK_CASES)/scan_top/small_partition.v SCAN_TOP_WORK=$(CHECKS)/scan-top-bad \
+	  SCAN_TOP_PLAN="--partitions 2 --partition-chains 2 --own-chains 1 --clock-chains tck --limit 2000"
+
+# BIST started and read through the TAP on the top's final netlist with the partition's in every
+# partition. It fails unless every partition finishes and passes, and every word of the 120 SRAMs
+# is written and read back as zeros and as ones.
+BIST_NETLIST ?= $(CHECKS)/final/$(TOP).v
+BIST_PARTITION ?= $(CHECKS)/final/$(PARTITION).v
+BIST_SRAM_MODELS ?= $(filter rtl/sim/fakeram%,$(SIM_MODELS))
+BIST_CYCLES ?= 200000
+BIST_WORK ?= $(CHECKS)/bist
+check-bist: $(BIST_NETLIST) $(BIST_PARTITION)
+	$(PYTHON) checks/bist_netlist.py $(BIST_NETLIST) --partition $(BIST_PARTITION) --out $(BIST_WORK) \
+	  --package rtl/kpalime_pkg.sv --sram-models $(BIST_SRAM_MODELS)
+	cd $(BIST_WORK) && $(call simulate,files.f,bist_netlist_tb,sim.log,$(NETLIST_SIM_OPTIONS) +cycles=$(BIST_CYCLES))
+	@grep -E "^BIST|SRAMs watched" $(BIST_WORK)/sim.log
+	@[[ "$$(tail -n 1 $(BIST_WORK)/sim.log)" == "BIST PASS" ]]
+
+check-bist-bad:
+	$(MAKE) --no-print-directory check-bist BIST_WORK=$(CHECKS)/bist-bad \
+	  BIST_SRAM_MODELS="rtl/sim/fakeram_256x64.sv $(CHECK_CASES)/bist/ram_stuck.sv"
 
 # Equivalence of each level's synthesized netlist with the RTL, the top with the partition as a
 # black box. EQUIV_TOP_SYNTH may name the top's own synthesis with the partition boxed
@@ -472,6 +516,8 @@ BAD_EXPECT_slvt := FAIL slvt: whole design
 BAD_EXPECT_gating := FAIL gating: whole design
 BAD_EXPECT_known := tx_in_ready unknown
 BAD_EXPECT_scan := scan_out[1]: 3 flops, 0 bits known too early
+BAD_EXPECT_scan-top := FAIL scan-top: scan_out[2]: net link_open has no driver
+BAD_EXPECT_bist := BIST register 00ff2002: partition 5 failed
 BAD_EXPECT_equiv := counter: equivalence exit 1
 BAD_EXPECT_flow := FAIL flow bad setup
 BAD_EXPECT_integrity := constraints match nothing
@@ -480,7 +526,7 @@ BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
 checks-bad:
 	@mkdir -p $(CHECKS)
 	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan equiv flow integrity layout flat,\
+	$(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,\
 	  log=$(CHECKS)/check-$(check)-bad.log; \
 	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \

@@ -17,6 +17,9 @@ module kpalime_dm_tb;
   // no RX beat is offered this long after core reset ends
   localparam int RESET_SETTLE_CYCLES = 64;
 
+  // each sweep block goes out this many times in a row, so that every engine gets it
+  localparam int SWEEP_COPIES = PARTITIONS * ENGINES;
+
   localparam logic [31:0] IDCODE_VALUE = 32'h1D34_0001;
   localparam logic [3:0] IR_STATUS = 4'b0010;
   localparam logic [3:0] IR_BIST = 4'b1000;
@@ -80,10 +83,13 @@ module kpalime_dm_tb;
   logic [99:0]  edge_amp_memory [SMALL_VECTORS_MAX];
   logic [99:0]  case_amp_memory [SMALL_VECTORS_MAX];
   logic [87:0]  case_expect_memory [SMALL_VECTORS_MAX];
+  logic [83:0]  sweep_block_memory [SMALL_VECTORS_MAX];
+  logic [99:0]  sweep_amp_memory [SMALL_VECTORS_MAX];
   logic [323:0] table_memory [TABLE_BEATS_MAX];
   int tx_count = 0;
   int edge_count = 0;
   int case_count = 0;
+  int sweep_count = 0;
   int table_count = 0;
 
   // run control
@@ -99,7 +105,7 @@ module kpalime_dm_tb;
   bit tap_busy = 1'b0;
 
   // TX source
-  typedef enum int {SOURCE_RANDOM, SOURCE_EDGE, SOURCE_CASES} source_t;
+  typedef enum int {SOURCE_RANDOM, SOURCE_EDGE, SOURCE_CASES, SOURCE_SWEEP} source_t;
   logic [319:0] config_queue [$];
   bit payload_on = 1'b0;
   int tx_idle_period = 0;
@@ -108,6 +114,7 @@ module kpalime_dm_tb;
   int tx_pointer = 0;
   int tx_edge_pointer = 0;
   int tx_edge_sent = 0;
+  int tx_sweep_sent = 0;
   logic [383:0] tx_offered_amp = '0;
   bit tx_offered = 1'b0;
   bit ready_before = 1'b0;
@@ -125,6 +132,7 @@ module kpalime_dm_tb;
   int rx_edge_sent = 0;
   int rx_case_pointer = 0;
   int rx_case_sent = 0;
+  int rx_sweep_sent = 0;
   int rx_beats = 0;
   int rx_last_cycle [2] = '{-100, -100};
   bit rx_overflow_allowed = 1'b0;
@@ -239,6 +247,8 @@ module kpalime_dm_tb;
       edge_amp_memory[i] = {4'hf, 96'h0};
       case_amp_memory[i] = {4'hf, 96'h0};
       case_expect_memory[i] = {4'hf, 84'h0};
+      sweep_block_memory[i] = {4'hf, 80'h0};
+      sweep_amp_memory[i] = {4'hf, 96'h0};
     end
     for (int i = 0; i < TABLE_BEATS_MAX; i++) begin
       table_memory[i] = {4'hf, 320'h0};
@@ -251,11 +261,14 @@ module kpalime_dm_tb;
     $readmemh("tests/cases/rx_cases_amps.hex", case_amp_memory);
     $readmemh("tests/cases/rx_cases_expect.hex", case_expect_memory);
     $readmemh("tests/cases/table_load.hex", table_memory);
+    $readmemh("tests/cases/sweep_blocks.hex", sweep_block_memory);
+    $readmemh("tests/cases/sweep_amps.hex", sweep_amp_memory);
 
     while (tx_count < TX_VECTORS_MAX && tx_block_memory[tx_count][83:80] == 4'h0) tx_count++;
     while (edge_count < SMALL_VECTORS_MAX && edge_block_memory[edge_count][83:80] == 4'h0) edge_count++;
     while (case_count < SMALL_VECTORS_MAX && case_amp_memory[case_count][99:96] == 4'h0) case_count++;
     while (table_count < TABLE_BEATS_MAX && table_memory[table_count][323:320] == 4'h0) table_count++;
+    while (sweep_count < SMALL_VECTORS_MAX && sweep_block_memory[sweep_count][83:80] == 4'h0) sweep_count++;
 
     if (tx_count < 64 || tx_amp_memory[tx_count - 1][99:96] != 4'h0 || tx_amp_memory[tx_count][99:96] == 4'h0) begin
       fail($sformatf("tx_blocks.hex and tx_amps.hex hold %0d blocks, need 64 or more of each, equal", tx_count));
@@ -269,8 +282,11 @@ module kpalime_dm_tb;
     if (table_count < 2 || !beat_completes_tables(table_memory[table_count - 1][319:0])) begin
       fail($sformatf("table_load.hex holds %0d beats and does not end with tables complete", table_count));
     end
-    $display("vectors: %0d TX blocks, %0d edge blocks, %0d RX cases, %0d table beats", tx_count, edge_count,
-             case_count, table_count);
+    if (sweep_count < 1 || sweep_amp_memory[sweep_count - 1][99:96] != 4'h0 || sweep_amp_memory[sweep_count][99:96] == 4'h0) begin
+      fail($sformatf("sweep_blocks.hex and sweep_amps.hex hold %0d blocks, not equal in number", sweep_count));
+    end
+    $display("vectors: %0d TX blocks, %0d edge blocks, %0d RX cases, %0d sweep blocks, %0d table beats", tx_count,
+             edge_count, case_count, sweep_count, table_count);
   end
 
   // block helpers
@@ -345,6 +361,10 @@ module kpalime_dm_tb;
       amp = edge_amp_memory[tx_edge_pointer][95:0];
       tx_edge_pointer = (tx_edge_pointer + 1) % edge_count;
       tx_edge_sent++;
+    end else if (tx_source == SOURCE_SWEEP) begin
+      block = sweep_block_memory[(tx_sweep_sent / SWEEP_COPIES) % sweep_count][79:0];
+      amp = sweep_amp_memory[(tx_sweep_sent / SWEEP_COPIES) % sweep_count][95:0];
+      tx_sweep_sent++;
     end else begin
       block = tx_block_memory[tx_pointer][79:0];
       amp = tx_amp_memory[tx_pointer][95:0];
@@ -365,6 +385,11 @@ module kpalime_dm_tb;
       error = case_expect_memory[rx_case_pointer][80];
       rx_case_pointer = (rx_case_pointer + 1) % case_count;
       rx_case_sent++;
+    end else if (rx_source == SOURCE_SWEEP) begin
+      amp = sweep_amp_memory[(rx_sweep_sent / SWEEP_COPIES) % sweep_count][95:0];
+      block = sweep_block_memory[(rx_sweep_sent / SWEEP_COPIES) % sweep_count][79:0];
+      error = 1'b0;
+      rx_sweep_sent++;
     end else begin
       amp = tx_amp_memory[rx_pointer][95:0];
       block = tx_block_memory[rx_pointer][79:0];
@@ -840,6 +865,11 @@ module kpalime_dm_tb;
     tx_source = SOURCE_EDGE;
     rx_source = SOURCE_EDGE;
     while (tx_edge_sent < 2 * edge_count || rx_edge_sent < 2 * edge_count) @(cycle_done);
+
+    // rare node energies in every engine, both ways
+    tx_source = SOURCE_SWEEP;
+    rx_source = SOURCE_SWEEP;
+    while (tx_sweep_sent < SWEEP_COPIES * sweep_count || rx_sweep_sent < SWEEP_COPIES * sweep_count) @(cycle_done);
     tx_source = SOURCE_RANDOM;
     rx_source = SOURCE_RANDOM;
     wait_cycles(50);

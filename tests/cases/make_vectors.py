@@ -119,6 +119,96 @@ def rx_cases(images, rng):
     return amplitudes, expected
 
 
+def random_between(low, high, rng):
+    """Random integer in [low, high]."""
+    return low + rng.getrandbits(16) % (high - low + 1)
+
+
+def oct_levels(energy, rng, backward=None):
+    """Levels of an oct whose first quad has 7 or more (backward) or less than 7, or either when None."""
+    low = max(0, energy - 12)
+    high = min(12, energy)
+    if backward is True:
+        low = max(low, 7)
+    elif backward is False:
+        high = min(high, 6)
+    if low > high:
+        return None
+    first = random_between(low, high, rng)
+    return random_levels(4, first, rng) + random_levels(4, energy - first, rng)
+
+
+def first_half(energy, rng):
+    first = random_between(max(0, energy - 24), min(24, energy), rng)
+    return oct_levels(first, rng) + oct_levels(energy - first, rng)
+
+
+def sweep_targets():
+    """Node energies that read every flop-table entry a legal block can reach, each lane both ways."""
+    targets = []
+    for position in (0, 1):
+        for energy in range(model.FIRST_HALF_LIMIT + 1):
+            targets += [("first_oct", position, energy, backward) for backward in (False, True)]
+    for energy in range(model.ENERGY_BOUND + 1):
+        targets += [("third_oct", 2, energy, backward) for backward in (False, True)]
+    for bound in range(model.ENERGY_BOUND + 1):
+        targets += [("last_oct", 3, bound, backward) for backward in (False, True)]
+    for bound in range(model.ENERGY_BOUND + 1):
+        targets.append(("last_quad", 7, bound, None))
+    return targets
+
+
+def sweep_block(target, rng):
+    """Levels of a legal block that meets one sweep target, or None when no block can."""
+    kind, position, value, backward = target
+    if kind == "first_oct":
+        chosen = oct_levels(value, rng, backward)
+        if chosen is None:
+            return None
+        other = oct_levels(random_between(0, model.FIRST_HALF_LIMIT - value, rng), rng)
+        half = chosen + other if position == 0 else other + chosen
+        rest = model.ENERGY_BOUND - sum(half)
+        third = random_between(0, min(24, rest), rng)
+        return half + oct_levels(third, rng) + oct_levels(random_between(0, min(24, rest - third), rng), rng)
+    if kind == "third_oct":
+        chosen = oct_levels(value, rng, backward)
+        if chosen is None or value > model.ENERGY_BOUND:
+            return None
+        half_energy = random_between(0, min(model.FIRST_HALF_LIMIT, model.ENERGY_BOUND - value), rng)
+        last = random_between(0, min(24, model.ENERGY_BOUND - half_energy - value), rng)
+        return first_half(half_energy, rng) + chosen + oct_levels(last, rng)
+    if kind == "last_oct":
+        low = 7 if backward else 0
+        high = min(24, value) if backward else min(18, value)
+        if low > high:
+            return None
+        chosen = oct_levels(random_between(low, high, rng), rng, backward)
+        above = model.ENERGY_BOUND - value
+        half_energy = random_between(max(0, above - 24), min(model.FIRST_HALF_LIMIT, above), rng)
+        return first_half(half_energy, rng) + oct_levels(above - half_energy, rng) + chosen
+    above = model.ENERGY_BOUND - value
+    sixth = random_between(0, min(12, above), rng)
+    rest = above - sixth
+    half_energy = random_between(max(0, rest - 24), min(model.FIRST_HALF_LIMIT, rest), rng)
+    third = oct_levels(rest - half_energy, rng)
+    seventh = random_levels(4, sixth, rng) + random_levels(4, random_between(0, min(12, value), rng), rng)
+    return first_half(half_energy, rng) + third + seventh
+
+
+def sweep_levels(images, rng):
+    """One legal block for each sweep target that a block can meet, drawn again while it is above 2^48."""
+    cases = []
+    for target in sweep_targets():
+        for _ in range(64):
+            levels = sweep_block(target, rng)
+            if levels is None:
+                break
+            if model.dematch_levels(images, levels) is not None:
+                cases.append(levels)
+                break
+    return cases
+
+
 def vector_files():
     """File name and text of every vector file."""
     rng = random.Random(SEED)
@@ -139,6 +229,11 @@ def vector_files():
     amplitudes, expected = rx_cases(images, rng)
     files["rx_cases_amps.hex"] = hex_lines(amplitudes, 24)
     files["rx_cases_expect.hex"] = hex_lines(expected, 21)
+
+    sweep_amplitudes = [model.pack_amplitudes(levels, rng.getrandbits(32)) for levels in sweep_levels(images, rng)]
+    sweep_blocks = [model.dematch_block(images, amplitude_block)[1] for amplitude_block in sweep_amplitudes]
+    files["sweep_blocks.hex"] = hex_lines(sweep_blocks, 20)
+    files["sweep_amps.hex"] = hex_lines(sweep_amplitudes, 24)
     return files
 
 

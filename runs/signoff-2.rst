@@ -41,3 +41,20 @@ reset watch of commit 7311b27 holds the assertions until reset has reached them.
 
 Not run in this session: a whole sign-off of the top, which the time left did not allow
 after this run, and any whole run on the layouts with the test-enable move.
+
+Surviving mutants
+-----------------
+
+The sweep blocks of commit 4f7ec50 catch the mutant of engine 4's N_8 table entry. Three
+survive in this draw and are open:
+
+* ``shaping_level4.sv:105``, bit 6 of ``products[0]`` stuck at 0 (engine 2). The product
+  is N_2(0) x X, at most 16 with the model's tables, so bit 6 is never set. A test would
+  need a flop-table load other than the model's, whose expected output the specification
+  does not yet define.
+* ``shaping_level3.sv:227``, bit 0 of ``products[2]`` stuck at 0 (engine 4). The factor is
+  10 or 20 with the model's tables, so the product is always even. Same limit as above.
+* ``shaping_dematcher.sv:113``, ``step[2]`` stuck at 1 on ``oct_bound`` (engine 2). By
+  reading of the RTL only, the always-on enable looks unobservable unless two RX blocks
+  reach one engine within about 8 cycles, which the dealing prevents. No run has shown
+  this.

@@ -86,7 +86,9 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        each block slot feeds only the two partitions beneath it, registered and repeated
        in the strips.
      - the top's placement and global route (M6 track use under the bus strips)
-     - placement met (+30.4 ps); M6 track use not yet measured
+     - M6 carries signal wire on 30.1% of the north strip's track length and 16.6% of the
+       south strip's (routed top, runs/flow-2.rst); the bus paths miss at the top (flat
+       setup -49.3 ps)
    * - R9
      - Against the ideal clock, a north output keeps 368 ps for about 650 ps of insertion.
      - serious
@@ -109,7 +111,7 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A run-time copy of each SRAM Liberty without power groups, power.macro_mw at the
        specified figures, and SRAM clocks gated per access.
      - the partition's signoff power and ir checks
-     - passes (28.8 mW of macro power)
+     - passes in the partition's second whole run (runs/signoff-2.rst); the top's not run
    * - R12
      - With three bump rows a checkerboard puts both nets under each M9 strap.
      - moderate

@@ -39,6 +39,17 @@ def wires(path, layer):
     return segments
 
 
+def units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit(f"{path}: no UNITS DISTANCE MICRONS line")
+
+
 def tracks(path, layer):
     with open(path) as handle:
         for line in handle:
@@ -58,18 +69,19 @@ def main():
     parser.add_argument("--x", nargs=2, type=float, metavar=("X_LOW_UM", "X_HIGH_UM"), required=True)
     arguments = parser.parse_args()
 
+    scale = units(arguments.def_file)
     start, count, step = tracks(arguments.def_file, arguments.layer)
     segments = wires(arguments.def_file, arguments.layer)
     if not segments:
         sys.exit(f"{arguments.def_file}: no routed wire on {arguments.layer}")
-    x_low, x_high = (round(value * 1000) for value in arguments.x)
+    x_low, x_high = (round(value * scale) for value in arguments.x)
     for name, low, high in arguments.band:
-        y_low, y_high = round(float(low) * 1000), round(float(high) * 1000)
+        y_low, y_high = round(float(low) * scale), round(float(high) * scale)
         rows = [start + k * step for k in range(count) if y_low <= start + k * step <= y_high]
         capacity = len(rows) * (x_high - x_low)
         used = sum(max(0, min(x2, x_high) - max(x1, x_low)) for y, x1, x2 in segments if y_low <= y <= y_high)
-        print(f"{name}: {arguments.layer} {len(rows)} tracks over {(x_high - x_low) / 1000:.1f} um, "
-              f"{used / 1000:.0f} um of wire, {100.0 * used / max(capacity, 1):.1f}% of the track length")
+        print(f"{name}: {arguments.layer} {len(rows)} tracks over {(x_high - x_low) / scale:.1f} um, "
+              f"{used / scale:.0f} um of wire, {100.0 * used / max(capacity, 1):.1f}% of the track length")
 
 
 if __name__ == "__main__":

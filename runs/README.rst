@@ -120,3 +120,69 @@ give that figure.
      - 7
      - -
      - `flow-1 <flow-1.rst>`_
+   * - flow-2
+     - partition
+     - 138d912
+     - GDS
+     - -10.1
+     - -306
+     - +9.6
+     - 0
+     - 0
+     - -
+     - `flow-2 <flow-2.rst>`_
+   * - flow-2
+     - top
+     - 138d912
+     - GDS
+     - -50.4
+     - -2,469
+     - -50.6 (SS)
+     - 0
+     - 8
+     - -
+     - `flow-2 <flow-2.rst>`_
+   * - scan-se-2
+     - partition
+     - 138d912 with the hook after the floorplan
+     - global route (GRT-0232)
+     - -
+     - -
+     - -
+     - 7% of the die
+     - -
+     - -
+     - `scan-enable <scan-enable.rst>`_
+   * - scan-se-3
+     - partition
+     - 54ea8a9
+     - GDS
+     - -20.4
+     - -
+     - +9.4
+     - 0
+     - 0
+     - -
+     - `scan-enable <scan-enable.rst>`_
+   * - scan-se-3
+     - top
+     - 54ea8a9
+     - GDS
+     - -64.6
+     - -
+     - -48.2 (SS)
+     - 0
+     - 5
+     - -
+     - `scan-enable <scan-enable.rst>`_
+   * - signoff-2
+     - partition
+     - 138d912 (layout of flow-2)
+     - sign-off (GDS)
+     - -6.0
+     - -12.3
+     - +9.5
+     - 0
+     - 0
+     - 16,181
+     - `signoff-2 <signoff-2.rst>`_

@@ -50,3 +50,7 @@ the partition's DEF, which has no M6 wire, the script stops with an error.
 Not run on these layouts: the top's planned clock trunk (tried at the clock tree only,
 where it took setup to +0.0 ps and hold to -21.4 ps, but left the pin registers up to
 170 ps from their mean, so it was not routed or kept).
+
+The picture of the top in ``runs/kpalime_dm_final.png`` is drawn from this run's GDS by
+``flow/scripts/layout_picture.py`` (KLayout, the platform's layer properties, 2,400 pixels
+wide). The partition's picture is still the one of flow-1.

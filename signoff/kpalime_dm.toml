@@ -108,6 +108,15 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset, which clears the TAP's registers directly; the host releases it with TMS high, so the state machine stays in Test-Logic-Reset whatever the release timing"
 
+# Each top scan input runs straight to a partition's chain input. Traffic and BIST hold scan_en
+# at 0, so the partition's scan flops take their functional data and never sample it.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_partition[*].u_partition.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data is sampled only while scan_en is 1; func and bist hold scan_en at 0 by case analysis, so the partitions' chain inputs are never captured in these modes, and shift times them as synchronous inputs"
+
 # the TAP's requests into the core, and the status snapshot back into tck
 [[crossing]]
 scheme = "synchroniser"
@@ -246,5 +255,4 @@ sources.VSS = [
   ["M9", 1780.680, 91.260], ["M9", 1784.680, 91.260], ["M9", 1788.680, 91.260], ["M9", 1792.680, 91.260], ["M9", 1796.680, 91.260],
   ["M9", 1780.680, 141.260], ["M9", 1784.680, 141.260], ["M9", 1788.680, 141.260], ["M9", 1792.680, 141.260], ["M9", 1796.680, 141.260],
 ]
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_128x64 = 1.6
+# Each partition draws its own sign-off run's full-load power, its SRAMs' share included.

@@ -1,17 +1,52 @@
 """Picture of a routed layout, from its GDS, for the run records."""
 
-import sys
+import argparse
 
 import klayout.lay as lay
 
-gds, layer_properties, picture, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+# ASAP7 routing layers (GDS layer, datatype 0)
+METALS = {
+    "M1": (19, 0x9aa0a6), "M2": (20, 0x1f77b4), "M3": (30, 0xd62728), "M4": (40, 0x2ca02c),
+    "M5": (50, 0xff7f0e), "M6": (60, 0x9467bd), "M7": (70, 0x17becf), "M8": (80, 0x8c564b),
+    "M9": (90, 0xe377c2),
+}
+BOUNDARY = 235
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gds")
+parser.add_argument("picture")
+parser.add_argument("--width", type=int, default=2400)
+parser.add_argument("--layers", default="M1,M2,M3,M4,M5,M6,M7",
+                    help="routing layers to draw, lowest first")
+arguments = parser.parse_args()
 
 view = lay.LayoutView()
-view.load_layout(gds, True)
-view.load_layer_props(layer_properties)
+view.load_layout(arguments.gds, False)
+view.clear_layers()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# later layers are drawn on top
+for name in arguments.layers.split(","):
+    number, colour = METALS[name]
+    properties = lay.LayerProperties()
+    properties.source = f"{number}/0@1"
+    properties.name = name
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
+outline = lay.LayerProperties()
+outline.source = f"{BOUNDARY}/0@1"
+outline.frame_color = 0x000000
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
+
 view.max_hier()
 box = view.cellview(0).layout().top_cell().dbbox()
-height = max(200, int(width * box.height() / box.width()))
-view.resize(width, height)
+height = max(200, int(arguments.width * box.height() / box.width()))
+view.resize(arguments.width, height)
 view.zoom_fit()
-view.save_image(picture, width, height)
+view.save_image(arguments.picture, arguments.width, height)

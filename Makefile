@@ -283,7 +283,8 @@ FORCE:
 
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
-OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat
+OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat \
+  check-mutants
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -298,7 +299,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,check-$(check)-bad) \
+.PHONY: checks checks-bad check-mutants $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -318,6 +319,11 @@ checks:
 # gate-level netlist of a level's latest layout database
 $(CHECKS)/layout/%.v: FORCE
 	$(call layout_netlist,$(call latest_database,$*),$@)
+
+# The partition draw's surviving mutants, proved unreachable on their units under the
+# specification's tables. The script then runs each proof on a bad input, which must fail.
+check-mutants:
+	sh tests/units/mutants/run.sh
 
 # SLVT share of standard-cell instances
 SLVT_INPUTS ?= $(call layout_or_netlist,$(PARTITION)) $(call layout_or_netlist,$(TOP))

@@ -58,3 +58,7 @@ survive in this draw and are open:
   reading of the RTL only, the always-on enable looks unobservable unless two RX blocks
   reach one engine within about 8 cycles, which the dealing prevents. No run has shown
   this.
+
+All three are unreachable under the specification's tables, as proofs on their units show
+(runs/function-checks.rst). The spacing of RX blocks plays no part in the dematcher
+mutant, so the reading above is wrong.

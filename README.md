@@ -59,7 +59,8 @@ Open, each listed with its figure in `signoff/pending`: the partition's setup (-
 and one slew pin, the top's timing (the planned clock trunk is not built) and its router
 shorts, flat timing through both levels, the top's whole sign-off run, idle and
 partial-load power, and the SRAM-enable check. Three mutants survive in the partition's
-draw (runs/signoff-2.rst).
+draw (runs/signoff-2.rst). Each is proved unreachable under the specification's tables by
+a proof on its unit (`tests/units/mutants/run.sh`, runs/function-checks.rst).
 
 ## Building and testing
 

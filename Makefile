@@ -284,7 +284,7 @@ FORCE:
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat \
-  check-mutants
+  check-mutants check-power check-sram-enable
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -299,7 +299,7 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad check-mutants $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,check-$(check)-bad) \
+.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable,check-$(check)-bad) \
   equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
@@ -517,6 +517,94 @@ check-flat-bad:
 	  FLAT_PARTITION_MODULE=late_clock_partition FLAT_PARTITION_NETLIST=$(FLAT_BAD_CASE)_partition.v \
 	  FLAT_PARTITION_SPEF=$(FLAT_BAD_CASE)_partition.spef
 
+# Idle and partial-load power against full load, and the SRAMs enabled in each load, from testbench
+# runs on the final netlists of both levels (the flat check's netlists and parasitics). Each load's
+# window comes from the same testbench run on the RTL, which prints it, and the netlist run must open
+# it in the same cycle. The partial-load run enables POWER_PARTIAL_ENGINES of every partition.
+POWER := $(BUILD)/power
+POWER_WINDOWS := workload partial idle
+POWER_PARTIAL_ENGINES := 0 1
+POWER_CORNER := SS
+POWER_TOP_NETLIST ?= $(FLAT)/$(TOP).v
+POWER_PARTITION_NETLIST ?= $(FLAT)/$(PARTITION).v
+POWER_TOP_SPEF ?= $(FLAT)/$(TOP).spef
+POWER_PARTITION_SPEF ?= $(FLAT)/$(PARTITION).spef
+POWER_SRAM_MODELS := $(filter rtl/sim/fakeram%,$(SIM_MODELS))
+POWER_PERIOD_NS := 0.709
+POWER_PERIOD_PS := 709
+
+# the testbench on the RTL, for each window's start and end
+$(POWER)/rtl/inputs.sha: FORCE | $(BUILD)
+	$(call stamp,$@,$(BENCH_SOURCES) $(wildcard tests/cases/*.hex),$(POPPY))
+
+$(POWER)/rtl/files.f: $(POWER)/rtl/inputs.sha
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(POWER)/rtl/%.log: $(POWER)/rtl/files.f
+	rm -f $@
+	$(call simulate,$<,$(BENCH_TOP),$@.new,+test=$* +period_ns=$(POWER_PERIOD_NS))
+	mv $@.new $@
+
+# the testbench on the netlists, recording each window's activity
+$(POWER)/netlist/inputs.sha: $(filter $(FLAT)/%,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)) FORCE | $(BUILD)
+	$(call stamp,$@,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
+	  $(POWER_SRAM_MODELS) rtl/kpalime_pkg.sv $(BENCH_FILES) $(wildcard tests/cases/*.hex) checks/power_window.py \
+	  checks/pin_activity.py checks/saif.py checks/power_report.tcl,$(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS))
+
+$(POWER)/netlist/files.f: $(POWER)/netlist/inputs.sha
+	$(PYTHON) checks/power_netlist.py --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \
+	  --package rtl/kpalime_pkg.sv --sram-models $(POWER_SRAM_MODELS) --bench $(BENCH_FILES) --out $(@D)
+
+$(POWER)/%/activity.saif: $(POWER)/netlist/files.f $(POWER)/rtl/%.log
+	rm -f $@
+	@mkdir -p $(@D)
+	$(PYTHON) checks/power_window.py --reference $(POWER)/rtl/$*.log --name $* > $(@D)/window \
+	  || { cat $(@D)/window; exit 1; }
+	$(call power_activity,$<,+test=$* +period_ns=$(POWER_PERIOD_NS),$$(cut -d' ' -f1 $(@D)/window),$$(cut -d' ' -f2 $(@D)/window),$@.new,$(@D)/run.log,$(@D)/status)
+	$(PYTHON) checks/power_window.py --reference $(POWER)/rtl/$*.log --name $* --netlist-log $(@D)/run.log \
+	  --status $(@D)/status --period-ps $(POWER_PERIOD_PS)
+	mv $@.new $@
+
+# every cell pin with its net's activity, since the simulator's file lists nets and macro pins only
+$(POWER)/%/pins.saif: $(POWER)/%/activity.saif
+	$(PYTHON) checks/pin_activity.py $< --netlists $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) --top $(TOP) \
+	  --scope $(BENCH_TOP)/dut --scopes 9 --out $@
+
+# one session a window, at one corner
+power_settings = POWER_FACTS=$(POWER)/$(1)/power.facts.new POWER_WINDOW=$(1) POWER_ACTIVITY=$(POWER)/$(1)/pins.saif \
+  POWER_SCOPE=$(BENCH_TOP)/dut POWER_LIBERTY='$(strip $(call flat_libraries,$(POWER_CORNER)))' \
+  POWER_TOP=$(TOP) POWER_PARTITION=$(PARTITION) POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
+  POWER_PARTITION_NETLIST=$(POWER_PARTITION_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+  POWER_PARTITION_SPEF=$(POWER_PARTITION_SPEF) POWER_SDC=constraints/$(TOP).sdc SIGNOFF_MODE=func
+
+$(POWER)/%/power.facts: $(POWER)/%/pins.saif $(SRAM_LIBS)
+	rm -f $@
+	$(call power_report,$(call power_settings,$*),$(@D)/power.log)
+	@grep -q '^end' $@.new || { grep -h '^stop' $@.new; tail -n 5 $(@D)/power.log; exit 1; }
+	mv $@.new $@
+
+POWER_SUMMARY ?= $(POWER)
+POWER_FULL ?= $(POWER)/workload
+POWER_PARTIAL ?= $(POWER)/partial
+POWER_IDLE ?= $(POWER)/idle
+check-power: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/power.facts)
+	$(PYTHON) checks/power_ratio.py --full $(POWER_FULL)/power.facts --partial $(POWER_PARTIAL)/power.facts \
+	  --idle $(POWER_IDLE)/power.facts --corner $(POWER_CORNER) --out $(POWER_SUMMARY)/power.txt
+
+check-sram-enable: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/activity.saif)
+	$(PYTHON) checks/sram_enables.py --full $(POWER_FULL)/activity.saif --partial $(POWER_PARTIAL)/activity.saif \
+	  --idle $(POWER_IDLE)/activity.saif --partial-engines $(POWER_PARTIAL_ENGINES) --period-ps $(POWER_PERIOD_PS) \
+	  --out $(POWER_SUMMARY)/sram_enables.txt
+
+# the full-load window's activity in place of the partial-load one, and in place of the idle one
+check-power-bad:
+	@mkdir -p $(POWER)/bad
+	$(MAKE) --no-print-directory check-power POWER_PARTIAL=$(POWER)/workload POWER_SUMMARY=$(POWER)/bad
+
+check-sram-enable-bad:
+	@mkdir -p $(POWER)/bad
+	$(MAKE) --no-print-directory check-sram-enable POWER_IDLE=$(POWER)/workload POWER_SUMMARY=$(POWER)/bad
+
 # Every check must fail on its bad input, with the message that names the fault.
 BAD_EXPECT_slvt := FAIL slvt: whole design
 BAD_EXPECT_gating := FAIL gating: whole design
@@ -529,10 +617,12 @@ BAD_EXPECT_flow := FAIL flow bad setup
 BAD_EXPECT_integrity := constraints match nothing
 BAD_EXPECT_layout := 3 signal nets without wires
 BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
+BAD_EXPECT_power := FAIL power: partial power
+BAD_EXPECT_sram-enable := first: idle: partition 0 engine 0
 checks-bad:
 	@mkdir -p $(CHECKS)
 	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat,\
+	$(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable,\
 	  log=$(CHECKS)/check-$(check)-bad.log; \
 	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
 	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \

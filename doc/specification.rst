@@ -169,7 +169,56 @@ Idle standard-cell power must be at most 15% of full load and partial-load power
 most 50%. Clock gates sit at three levels: one root gate a partition in the top, one
 gate an engine, and the gates that synthesis infers on enabled registers. At least 95%
 of flops must be behind a gate. SRAM clocks are gated in the wrappers on every cycle
-without an access.
+without an access. No SRAM may be enabled in idle, and at partial load only the SRAMs
+of the enabled engines.
+
+Each load is a run of the top-level testbench, and its power is taken over a window of
+that run:
+
+=======  ==================  ======  ======================================================
+load     testbench run       cycles  window
+=======  ==================  ======  ======================================================
+full     ``test=workload``   2,000   random payload at line rate each way on all 40
+                                     engines, from 100 cycles after the first TX result
+partial  ``test=partial``    1,000   engines 0 and 1 of each partition enabled by a mask
+                                     beat, TX paced by ready to 40% of line rate and RX
+                                     offered at the same rate, from 200 cycles after the
+                                     mask beat
+idle     ``test=idle``       602     no valid block, from the cycle after the last result
+                                     left, with one mask write halfway
+=======  ==================  ======  ======================================================
+
+The idle and partial windows begin after the table load has finished and the engines
+have drained. The table load is bring-up, and a table write opens every partition,
+engine and SRAM whatever the mask, so it is kept out of the windows (the idle run loads
+the tables again after its window). In the idle window the configuration path stays
+live: the parser is clocked, and a configuration beat other than a table write, such as
+a mask write or a status read, may arrive.
+
+The windows are measured on the final netlists of both levels. The testbench runs in
+the simulator on the top's routed netlist with the partition's routed netlist in all
+eight instances, and records the activity of every net over the window. The window's
+start and end come from the same run on the RTL, and the netlist run must open the
+window in the same cycle. Power is then analysed on the flat hierarchy, with each
+partition copy under its own activity and its own extracted parasitics, at the slow
+corner (SS, 0.63 V, 100 C). We use that corner because it is the core's specified
+operating point and one of the two that the flat timing check reads. Only the standard-cell groups
+count (sequential, combinational and clock). The SRAM macros are left out, since their
+power is the estimate given under Static IR drop. The simulation has no delays, so
+glitch power is left out of every load.
+
+The netlist runs start every flop at a random value (seed 1) and every SRAM word at
+zero, rather than unknown. From an unknown start the netlist's TX amplitudes are unknown
+from the first result on, although the RTL run from the same start passes. This holds
+for unknown flops with zeroed SRAM words and for random flops with unknown SRAM words,
+and it is not yet settled whether the netlist uses a stale SRAM word in a cycle that the
+RTL ignores or the gates are only pessimistic. A two-state start serves for activity,
+because the windows open some 2,500 cycles after reset and the netlist runs pass every
+check of the testbench up to the window's end.
+
+SRAM enables are counted in the same windows from each macro's pins: the cycles with
+``ce_in`` high and the rising edges at ``clk``. ``make check-power`` and
+``make check-sram-enable`` run both checks.
 
 Vt
 ~~

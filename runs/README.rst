@@ -186,3 +186,14 @@ give that figure.
      - 0
      - 16,181
      - `signoff-2 <signoff-2.rst>`_
+   * - power-1
+     - both
+     - 5ccce71
+     - power windows on the final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `power-1 <power-1.rst>`_

@@ -912,13 +912,14 @@ module kpalime_dm_tb;
     drain(2000);
 
     // idle with the configuration path live
+    // The power window ends before the table load, which opens every engine and SRAM.
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     wait_cycles(300);
     send_config(mask_beat(MASK_ALL));
     wait_cycles(300);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
     load_tables();
     wait_cycles(600);
-    $display("FIGURE idle_end_ns %0.1f", $realtime);
 
     full_load();
     wait_tx_outputs(200, 2000);

@@ -67,3 +67,27 @@ define layout_integrity
 	    || { tail -n 20 $(4)/$$mode.log; exit 1; }; \
 	done
 endef
+
+# The netlist runs of the power check start every flop at a random value and the SRAM models' words
+# at zero, because from unknown flops or unknown SRAM words the netlist's TX amplitudes stay unknown.
+POWER_START_OPTIONS := -initreg random:1 --x-initial 0
+
+# settings that the power runs' stamps record
+RTL_SIM_SETTINGS := $(POPPY)
+POWER_SIM_SETTINGS := $(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS)
+
+# power_activity(files list, plusargs, window start ps, window end ps, activity, log, status): a netlist run of
+# the testbench that records the activity from the window's start and stops at its end. Stopping there
+# exits 1, so checks/power_window.py judges the run from its log and status instead of the exit code.
+define power_activity
+	rm -f $(5) $(7)
+	$(POPPY) sim -f $(1) --top $(BENCH_TOP) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS) $(2) --activity $(5) --activity-scope $(BENCH_TOP).dut \
+	  --activity-from $(3) -timeout $(4) --status $(7) --status-ended > $(6) 2>&1 || true
+endef
+
+# power_report(settings, log): one window's power of both levels' routed netlists. Its facts file, which
+# checks/power_ratio.py judges, shows whether the session ran to its end.
+define power_report
+	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power_report.tcl > $(2) 2>&1 || true
+endef

@@ -34,9 +34,9 @@ failing test.
 | clock skew through the hierarchy | 120 ps at most | 98.6 ps at SS and 66.5 ps at FF across 172,958 registers; flat setup -49.3 ps and hold -43.3 ps (FF) | `make check-flat`, runs/flow-2.rst |
 | SLVT share | 28% at most | 12.25% of 839,081 instances of the routed layouts | `make check-slvt`, runs/flow-2.rst |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
-| idle power | 15% of full load at most | not measured | - |
-| partial-load power | 50% of full load at most | not measured | - |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | not checked by a run | - |
+| idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) | `make check-power`, runs/power-1.rst |
+| partial-load power | 50% of full load at most | 44.4% (209.12 mW) | `make check-power`, runs/power-1.rst |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/power-1.rst |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check, 69.3 mW); top not run | runs/signoff-2.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 (93.3%) and 19 of 20 in control (95%); top 93% and 95% (commit c3fe4b7) | runs/signoff-2.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
@@ -52,15 +52,17 @@ levels (12 of 12 and 104 of 104, commit 54ea8a9), BIST through the TAP on the fi
 netlists, clock tree, routing and GDS at both levels, the partition's timing views,
 equivalence of both routed netlists with their RTL, the partition's whole sign-off run,
 the project's own checks (SLVT share, gated flops, unknown outputs after reset, scan
-shift, BIST, flat timing, layout integrity, equivalence and the flow's results, each
-seen to fail on a bad input), and CI.
+shift, BIST, flat timing, idle and partial-load power, SRAM enables, layout integrity,
+equivalence and the flow's results, each seen to fail on a bad input), and CI.
 
 Open, each listed with its figure in `signoff/pending`: the partition's setup (-6.0 ps)
 and one slew pin, the top's timing (the planned clock trunk is not built) and its router
-shorts, flat timing through both levels, the top's whole sign-off run, idle and
-partial-load power, and the SRAM-enable check. Three mutants survive in the partition's
-draw (runs/signoff-2.rst). Each is proved unreachable under the specification's tables by
-a proof on its unit (`tests/units/mutants/run.sh`, runs/function-checks.rst).
+shorts, flat timing through both levels, and the top's whole sign-off run. Three
+mutants survive in the partition's draw (runs/signoff-2.rst). Each is proved unreachable
+under the specification's tables by a proof on its unit (`tests/units/mutants/run.sh`,
+runs/function-checks.rst). The power runs start the netlists from random flop values,
+because from unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not,
+and the cause is not yet found (runs/power-1.rst).
 
 ## Building and testing
 

@@ -535,7 +535,7 @@ POWER_PERIOD_PS := 709
 
 # the testbench on the RTL, for each window's start and end
 $(POWER)/rtl/inputs.sha: FORCE | $(BUILD)
-	$(call stamp,$@,$(BENCH_SOURCES) $(wildcard tests/cases/*.hex),$(POPPY))
+	$(call stamp,$@,$(BENCH_SOURCES) $(wildcard tests/cases/*.hex),$(RTL_SIM_SETTINGS))
 
 $(POWER)/rtl/files.f: $(POWER)/rtl/inputs.sha
 	printf '%s\n' $(BENCH_SOURCES) > $@
@@ -549,7 +549,7 @@ $(POWER)/rtl/%.log: $(POWER)/rtl/files.f
 $(POWER)/netlist/inputs.sha: $(filter $(FLAT)/%,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)) FORCE | $(BUILD)
 	$(call stamp,$@,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
 	  $(POWER_SRAM_MODELS) rtl/kpalime_pkg.sv $(BENCH_FILES) $(wildcard tests/cases/*.hex) checks/power_window.py \
-	  checks/pin_activity.py checks/saif.py checks/power_report.tcl,$(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS))
+	  checks/pin_activity.py checks/saif.py checks/power_report.tcl,$(POWER_SIM_SETTINGS))
 
 $(POWER)/netlist/files.f: $(POWER)/netlist/inputs.sha
 	$(PYTHON) checks/power_netlist.py --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \

@@ -1,0 +1,54 @@
+"""Write the file list of the testbench's power runs on the top's netlist with the partition's in every instance."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import scan_chains
+
+
+def modules(path):
+    return re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", type=Path, required=True, help="the top's netlist")
+    parser.add_argument("--partition", type=Path, required=True, help="the partition's netlist")
+    parser.add_argument("--package", type=Path, required=True, help="the design's package, for the bench's sizes")
+    parser.add_argument("--sram-models", type=Path, nargs="+", required=True)
+    parser.add_argument("--bench", type=Path, nargs="+", required=True)
+    parser.add_argument("--out", type=Path, required=True, help="folder for the runs")
+    parser.add_argument("--partitions", type=int, default=8)
+    arguments = parser.parse_args()
+
+    for path in [arguments.top, arguments.partition, arguments.package, *arguments.sram_models, *arguments.bench]:
+        if not path.is_file():
+            print(f"FAIL power: {path} is missing")
+            return 1
+    top = modules(arguments.top)
+    partition = modules(arguments.partition)
+    if top != ["kpalime_dm"] or partition != ["shaping_partition"]:
+        print(f"FAIL power: expected one kpalime_dm and one shaping_partition, found {top} and {partition}")
+        return 1
+    instances = len(re.findall(r"^\s*shaping_partition\s", arguments.top.read_text(), re.M))
+    if instances != arguments.partitions:
+        print(f"FAIL power: the top's netlist holds {instances} partitions, expected {arguments.partitions}")
+        return 1
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    try:
+        models = scan_chains.write_models(scan_chains.PLATFORM / "verilog" / "stdcell", arguments.out)
+    except scan_chains.ChainError as error:
+        print(f"FAIL power: {error}")
+        return 1
+    files = [*models, *[path.resolve() for path in arguments.sram_models], arguments.package.resolve(),
+             arguments.partition.resolve(), arguments.top.resolve(), *[path.resolve() for path in arguments.bench]]
+    (arguments.out / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
+    print(f"power runs on {arguments.top} with {instances} x {arguments.partition}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

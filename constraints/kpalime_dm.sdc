@@ -111,10 +111,10 @@ if {$mode in {func bist}} {
   set_false_path -to $scan_outputs
 } elseif {$mode eq "flow"} {
   # The flow leaves scan_en free and repairs hold on the chains at the core period, where setup
-  # across the die cannot meet and does not need to.
-  set_false_path -setup -from $scan_inputs
-  # Setup on the chains' ends is judged in shift.
-  set_false_path -setup -to $scan_outputs
+  # across the die cannot meet. Shift runs at 5 ns with 1 ns outside, so the chains' ends get a
+  # 3 ns bound here, which keeps them repaired for shift with a nanosecond to spare.
+  set_max_delay 3000 -from $core_scan_inputs
+  set_max_delay 3000 -to $core_scan_outputs
 }
 
 # Resets are asserted asynchronously. core_rst_n leaves reset through a synchronizer and trst_n

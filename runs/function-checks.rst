@@ -35,7 +35,8 @@ Seven mutants survived in the partition's draw and the top's first draw, and thr
 the top's second draw (an engine gate's test enable, a partition index bit in the RX
 merge, and one slot's load stuck at 1 in the RX distributor). The bars allow for them.
 The first three below change no output under the specification's tables, as the next
-section shows. The others still want a better test.
+section shows. The others still want a better test. The top's draw on the frozen RTL
+is taken up in the last section.
 
 * ``shaping_level4.sv:105``, bit 6 of level 4's product 0 stuck at 0 (unreachable).
 * ``shaping_level3.sv:227``, bit 0 of level 3's product 2 stuck at 0 in one sum
@@ -120,3 +121,90 @@ It did not settle the dematcher mutant on the whole partition. The draw, the RTL
 testbench are unchanged. On this tree ``make bench`` passed all nine runs, and so did the
 nine runs of a build with unique random initial values (``--x-initial unique
 --x-assign unique``) from random starts with seeds 1, 2 and 3.
+
+Survivors of the top's draw
+---------------------------
+
+The top's whole sign-off run on commit 966f209's RTL and testbench caught 28 of 30 mutants
+and 19 of 20 in control (``mutants`` passed, 1,703 s). Three survived::
+
+    PASS  mutants      2 of 2 items passed, 1703 s
+          note: survivors were not tried for differences that no output uses: the design is too large
+          note: survivor 19 (all): rtl/clock_gate.sv:8: g_partition[0].u_partition.g_engine[0].u_engine.
+                u_bounded_sram.u_gate.test_en stuck at 1 at pin SE of
+                g_partition[0].u_partition.g_engine[0].u_engine.u_engine_gate.u_icg
+          note: survivor 27 (all): rtl/rx_collector.sv:84: bit 1 of '2 * k + int'(odd_next[k])' stuck at 1
+                as the condition of 'rx_block_data[2 * k + int'(odd_next[k])]', in the logic of
+                u_rx_collector.merged_data (Yosys's $bmux, pin S, bit 1 of 3)
+          note: survivor 100 (control): rtl/rx_distributor.sv:160: u_rx_distributor.stage_load[0] stuck at 1
+
+Two of them change no output under any inputs, and we prove that on their units as for the
+partition. The third holds an engine's clock gate open, which no port shows.
+
+RX merge (survivor 27). In the mutated netlist the select is slot 3's, 6 plus the slot's
+toggle, so it is 6 or 7 and bit 1 is already set. The proof keeps a copy of slot 3's data
+register that loads through the select with bit 1 forced high, starts it equal to the
+register, and asserts that both are equal in every cycle. It leaves every input free, so
+the collector's own checks on the partitions' valids are taken out for it. The same proof
+on slot 0, where the stuck bit would read partitions 2 and 3 instead of 0 and 1, fails.
+That mutant would be caught by the testbench, as a scratch copy of the RTL with it shows
+below.
+
+RX distributor (survivor 100). Slot 0's registers load on a deal or a deal valid of
+partitions 0 and 1. When neither is set, loading the deals into the valids writes the
+zeros they already hold, so the valids do not change. The engine register then loads in
+cycles without a deal too, but ``rx_amp_engine`` reads it only while a valid is set, which
+is the cycle after a deal, and that deal loaded it in both designs. The proof keeps copies
+of the valids and the engine register that load in every cycle, as the mutant's do. It
+asserts that the valids always equal their copies and the engine register equals its copy
+whenever a valid is set. That the engine register is read in no other cycle is taken from
+the RTL. A copy of the distributor whose slot registers load only on a deal, so that a
+valid never falls, fails the proof.
+
+==================  ==================================  ==========================
+proof               result                              bad input
+==================  ==================================  ==========================
+RX merge, slot 3    proved by k-induction, 1 s          slot 0 fails in the base
+                                                        case
+RX distributor      proved by k-induction, 1 s          fails in the base case
+==================  ==================================  ==========================
+
+Engine gate (survivor 19). In the mutated netlist the stuck net drives only the test
+enable of engine 0's own gate in partition 0, so that gate never closes. The gate closes
+only while its engine is disabled, empty and given nothing, and the extra clock edges then
+reach an empty engine whose SRAM slot parity moves on. A later block may therefore meet
+the other parity, and the specification's engine section gives it the same latency and
+data either way. No port shows the difference, so no testbench run can catch it. A check
+on the engine's gated clock would have to reach inside the design, which the sign-off
+command's bench rules forbid, and the mutants check runs the testbench on a flattened
+netlist in which no RTL instance path exists. What the gate is for is held by the power
+targets (idle and partial-load power, and the share of gated flops) and not by the
+testbench.
+
+Two scratch runs back this up. A scratch build with clock counters bound into every
+engine (not kept, since it reaches inside the design) shows that the testbench's partial
+mask keeps engines 0 and 1 of every partition, so the drawn gate never closes in any run.
+The gates of engines 2 to 4 close for about 1,200 cycles of ``test=partial`` and 700 of
+``test=mask_widen``. With every engine gate's test enable tied high, engine 4 of
+partition 7 took 2,359 clock edges in ``test=partial`` instead of 1,148, and all nine runs
+still passed, ``test=mask_widen`` among them, which widens the mask after the parity has
+moved. We made no proof for this mutant: that the parity changes neither latency nor data
+rests on the engine's latency assertions and on the testbench's check of every block. It
+stays a survivor.
+
+Runs on this tree, with Verilator 5.046 for the testbench:
+
+==========================================  ==============================================
+run                                         result
+==========================================  ==============================================
+``tests/units/mutants/run.sh``              five proofs pass, five bad inputs fail, 15 s
+``make bench``                              9 of 9 runs pass
+unique random initial values, seeds 1 to 3  27 of 27 runs pass
+scratch RTL, survivor 27 or 100 applied     9 of 9 runs pass for each
+scratch RTL, slot 0's select bit 1 stuck    9 of 9 runs fail on the data of RX block 0
+scratch RTL, every engine gate's test       9 of 9 runs pass
+enable tied high
+==========================================  ==============================================
+
+The scratch copies were built outside the tree and are not kept. The draw, the RTL and the
+testbench are unchanged.

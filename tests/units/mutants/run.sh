@@ -1,6 +1,6 @@
 #!/bin/sh
-# Proves that three surviving mutants of the partition's draw change no output under the
-# specification's tables, then runs each proof once on a bad input, which it must fail.
+# Proves that surviving mutants of the partition's and the top's draws change no output, then
+# runs each proof once on a bad input, which it must fail.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/mutants
@@ -16,8 +16,16 @@ if cmp -s rtl/shaping_dematcher.sv "$out/shaping_dematcher_bad.sv"; then
   exit 1
 fi
 
+# bad distributor: the slot registers load only on a deal, so a deal valid never falls
+sed 's/^                        || deal_valid\[2 \* k\] || deal_valid\[2 \* k + 1\];$/                        ;/' \
+  rtl/rx_distributor.sv > "$out/rx_distributor_bad.sv"
+if cmp -s rtl/rx_distributor.sv "$out/rx_distributor_bad.sv"; then
+  echo "the bad distributor is unchanged"
+  exit 1
+fi
+
 status=0
-for task in level4 level3 dematcher; do
+for task in level4 level3 dematcher collector distributor; do
   if sby -f -d "$out/$task" tests/units/mutants/mutants.sby "$task" > "$out/$task.log" 2>&1; then
     echo "proved $task"
   else
@@ -25,7 +33,7 @@ for task in level4 level3 dematcher; do
     status=1
   fi
 done
-for task in level4_bad level3_bad dematcher_bad; do
+for task in level4_bad level3_bad dematcher_bad collector_bad distributor_bad; do
   if sby -f -d "$out/$task" tests/units/mutants/mutants.sby "$task" > "$out/$task.log" 2>&1; then
     echo "FAIL $task: proved on a bad input ($out/$task.log)"
     status=1

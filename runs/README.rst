@@ -197,3 +197,25 @@ give that figure.
      - -
      - -
      - `power-1 <power-1.rst>`_
+   * - flow-3
+     - both
+     - 5ccce71
+     - GDS
+     - partition -20.4, top -64.6
+     - -
+     - +9.4, -48.2 (SS)
+     - 0
+     - 0, 5
+     - -
+     - `signoff-top-1 <signoff-top-1.rst>`_
+   * - signoff-top-1
+     - top
+     - 5ccce71 (layout of flow-3)
+     - sign-off (GDS)
+     - -68.7
+     - -22,690
+     - -41.3
+     - 0
+     - 5 shorts, 8,538 deck markers
+     - 6,232
+     - `signoff-top-1 <signoff-top-1.rst>`_

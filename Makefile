@@ -111,18 +111,23 @@ $(BUILD)/synth/$(TOP)/$(TOP).v: $(BUILD)/synth/$(TOP)/inputs.sha
 
 # Layout, by the stock flow with the settings and hooks in flow/DESIGN. A stage's stamp holds the
 # netlist, the constraints, the flow's scripts (and at the top the partition's views), and the
-# stamp of the stage before, so any change redoes the stages from the floorplan on.
-FLOW_STAGES := floorplan place cts route finish
+# stamp of the stage before, so any change redoes the stages from the floorplan on. The ECO
+# scripts are left out of it, so that a change to one redoes only the ECO and the finish.
+FLOW_STAGES := floorplan place cts route eco finish
 PARTITION_VIEWS = $(wildcard $(addprefix $(call flow_results,$(PARTITION))/,$(PARTITION).lef $(PARTITION)_*.lib 6_final.gds))
+ECO_SCRIPT_$(PARTITION) := flow/scripts/route_eco.tcl
+ECO_SCRIPTS := $(ECO_SCRIPT_$(PARTITION))
 flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
-  $(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*)) $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
+  $(filter-out $(ECO_SCRIPTS),$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
+  $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
 flow_run = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)/$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/$(1).v) NUM_CORES=$(FLOW_CORES)
 
 # The stock flow copies the netlist with its old date, so each later stage would start again from
 # synthesis. Every stage after the floorplan therefore holds the copied netlist as it is; the
-# floorplan stage copies it afresh.
-flow_hold = $(if $(filter-out floorplan,$(2)),$(foreach file,1_2_yosys.v 1_2_yosys.sdc,-o $(abspath $(call flow_results,$(1))/$(file))))
+# floorplan stage copies it afresh. The finish stage also holds the routed database that the ECO
+# wrote, which the stock flow would otherwise route again wherever a script is newer than it.
+flow_hold = $(if $(filter-out floorplan,$(2)),$(foreach file,1_2_yosys.v 1_2_yosys.sdc $(if $(filter finish,$(2)),5_route.odb 5_route.sdc),-o $(abspath $(call flow_results,$(1))/$(file))))
 
 # flow_stage(stage, stage before)
 define flow_stage
@@ -143,7 +148,25 @@ $(eval $(call flow_stage,floorplan,))
 $(eval $(call flow_stage,place,floorplan))
 $(eval $(call flow_stage,cts,place))
 $(eval $(call flow_stage,route,cts))
-$(eval $(call flow_stage,finish,route))
+$(eval $(call flow_stage,finish,eco))
+
+# Post-route ECO on the routed database. Its result takes the place of 5_route.odb, which the
+# finish stage reads, and it always starts again from the route stage's own 5_3_fillcell.odb. A
+# level without an ECO script passes its routed database on as it is.
+$(FLOW_WORK)/%/stamps/eco.sha: $(FLOW_WORK)/%/stamps/route.done FORCE
+	$(call stamp,$@,$(call flow_inputs,$*) $(ECO_SCRIPT_$*) $<,eco $(FLOW_SETTINGS))
+
+$(FLOW_WORK)/%/stamps/eco.done: $(FLOW_WORK)/%/stamps/eco.sha
+	rm -f $@ $(call flow_results,$*)/5_4_eco.odb
+	$(if $(ECO_SCRIPT_$*),$(call flow_run,$*) $(call flow_hold,$*,eco) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT_$*)) \
+	  RUN_LOG_NAME_STEM=5_4_eco 2>&1 | tail -n 20)
+	$(if $(ECO_SCRIPT_$*),cp $(call flow_results,$*)/5_4_eco.odb $(call flow_results,$*)/5_route.odb)
+	cp $< $@
+
+eco-partition: $(FLOW_WORK)/$(PARTITION)/stamps/eco.done
+eco-top: $(FLOW_WORK)/$(TOP)/stamps/eco.done
+.PHONY: eco-partition eco-top
+
 gds-partition: finish-partition
 gds-top: finish-top
 .PHONY: gds-partition gds-top
@@ -250,8 +273,10 @@ integrity_logs = $(foreach mode,$(INTEGRITY_MODES),$(mode)=$(1)/$(mode).log)
 flow-results:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(PYTHON) checks/flow_result.py --level $$level --report $(FLOW_WORK)/$$level/reports/asap7/$$level/base/6_finish.rpt \
-	    --drc $(FLOW_WORK)/$$level/reports/asap7/$$level/base/5_route_drc.rpt || status=1; \
+	  reports=$(FLOW_WORK)/$$level/reports/asap7/$$level/base; \
+	  drc=$$reports/5_route_drc.rpt; \
+	  if [[ -f $$reports/5_4_eco_drc.rpt ]]; then drc=$$reports/5_4_eco_drc.rpt; fi; \
+	  $(PYTHON) checks/flow_result.py --level $$level --report $$reports/6_finish.rpt --drc $$drc || status=1; \
 	  $(MAKE) --no-print-directory flow-integrity-$$level || status=1; \
 	done; \
 	exit $$status
@@ -320,8 +345,8 @@ checks:
 $(CHECKS)/layout/%.v: FORCE
 	$(call layout_netlist,$(call latest_database,$*),$@)
 
-# The partition draw's surviving mutants, proved unreachable on their units under the
-# specification's tables. The script then runs each proof on a bad input, which must fail.
+# Surviving mutants of the partition's and the top's draws, proved unreachable on their units.
+# The script then runs each proof on a bad input, which must fail.
 check-mutants:
 	sh tests/units/mutants/run.sh
 

@@ -8,8 +8,25 @@ set dbu [$block getDefUnits]
 # as wide as the M5 strap, so M7 tracks pass between the stacks of a row.
 set cut_pitch [expr {round(0.1 * $dbu)}]
 set margin [expr {round(0.04 * $dbu)}]
-set layers [list [$tech findLayer M6] [$tech findLayer M7]]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
 set vias [list [$tech findVia VIA56] [$tech findVia VIA67] [$tech findVia VIA78]]
+
+# The deck allows M6 no wider than 0.64 um across its direction, so the M6 pad under a 1.5 um
+# strap is split into bars of at most 0.6 um, 0.3 um apart, and the cuts stand on the bars.
+set bar_limit [expr {round(0.6 * $dbu)}]
+set bar_gap [expr {round(0.3 * $dbu)}]
+
+proc m6_bars {low high limit gap} {
+  set count [expr {int(ceil(double($high - $low + $gap) / ($limit + $gap)))}]
+  set height [expr {($high - $low - ($count - 1) * $gap) / $count}]
+  set bars {}
+  for {set index 0} {$index < $count} {incr index} {
+    set bottom [expr {$low + $index * ($height + $gap)}]
+    lappend bars [list $bottom [expr {$bottom + $height}]]
+  }
+  return $bars
+}
 
 proc cut_centers {low high pitch margin} {
   set span [expr {$high - $low - 2 * $margin}]
@@ -68,13 +85,15 @@ foreach inst [$block getInsts] {
         utl::error FLW 962 "landing point of [$inst getName]/[$net getName] at ([expr {$x1 / double($dbu)}],\
           [expr {$y1 / double($dbu)}]) is under no M8 strap of its net"
       }
-      foreach layer $layers {
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
-      }
-      foreach x [cut_centers $x1 $x2 $cut_pitch $margin] {
-        foreach y [cut_centers $y1 $y2 $cut_pitch $margin] {
-          foreach via $vias {
-            odb::dbSBox_create $swire $via $x $y STRIPE
+      odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y2 STRIPE
+      foreach bar [m6_bars $y1 $y2 $bar_limit $bar_gap] {
+        lassign $bar bar_y1 bar_y2
+        odb::dbSBox_create $swire $m6 $x1 $bar_y1 $x2 $bar_y2 STRIPE
+        foreach x [cut_centers $x1 $x2 $cut_pitch $margin] {
+          foreach y [cut_centers $bar_y1 $bar_y2 $cut_pitch $margin] {
+            foreach via $vias {
+              odb::dbSBox_create $swire $via $x $y STRIPE
+            }
           }
         }
       }

@@ -70,17 +70,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
-# Clock tree, built as the partition's is (see its settings). The tree builder balances each
-# partition's clock pin against the insertion delay that the partition's timing view gives.
+# Clock tree. The partitions' root gates sit at their clock pins and take the clock from a
+# trunk of their own, which runs from the clock port to the middle of the die and splits there
+# into equal branches. The top's registers hang on a tap at the end of each branch, so paths
+# between the top and a partition share their clock up to the tap. The tree builder builds a
+# tree below each tap, and a chain of delay repeaters ahead of each tap brings its registers
+# to the partitions' mean arrival, which the partition's slow view gives. The chains are set
+# again on the extracted wires after routing. Clock trunks are routed on M6 and M7.
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare_top.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 130
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M6-M7
+export MIN_CLK_ROUTING_LAYER = M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # routing layers, with M8 and M9 for the supply alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_balance_top.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -1,0 +1,27 @@
+# Tap delays on the extracted wires, then timing repair as at the partition
+#
+# Estimated and extracted delays of the trees below the taps and of the partition trunk differ,
+# so the delay chains ahead of the taps are set again on the routed design. Their nets are
+# routed again before the repair.
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc read_balance_extraction {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_balance.spef
+  }
+}
+
+read_balance_extraction
+global_route -start_incremental
+balance_clock {}
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+read_balance_extraction
+balance_clock {} 0
+
+source $::env(FLOW_SCRIPTS)/route_repair.tcl

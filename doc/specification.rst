@@ -142,8 +142,20 @@ port registers along each edge hang on leaves of the same depth.
 Clock skew
 ~~~~~~~~~~
 
-Skew through the hierarchy must stay within 120 ps. The top's tree balances against the
-clock latency that each partition's timing view gives.
+Skew through the hierarchy must stay within 120 ps. The top's clock runs on a trunk from
+the clock port on the west edge to the middle of the die, where it splits into equal
+branches to the eight partitions. Each partition's root gate sits beside its clock pin at
+the end of a branch, and beside it a tap drives the top's own registers nearest to that
+partition. A path between the top and a partition therefore shares its clock up to the
+tap, and the on-chip variation of the trunk cancels on it. The port registers hang on
+these taps, so their arrivals stay within 30 ps of their mean, from which the port budgets
+count. A chain of delay buffers ahead of each tap brings its registers to the partitions'
+mean arrival, which the partition's slow timing view gives, and the chains are set again
+on the extracted wires after routing.
+
+The flow's stock tree, used in the first layouts, balanced the top's registers against the
+partitions' insertion delay through 35 buffers in series and left the port registers up
+to 170 ps apart in the top's first whole sign-off run.
 
 Static IR drop
 ~~~~~~~~~~~~~~

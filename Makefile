@@ -574,7 +574,7 @@ $(POWER)/rtl/%.log: $(POWER)/rtl/files.f
 $(POWER)/netlist/inputs.sha: $(filter $(FLAT)/%,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)) FORCE | $(BUILD)
 	$(call stamp,$@,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
 	  $(POWER_SRAM_MODELS) rtl/kpalime_pkg.sv $(BENCH_FILES) $(wildcard tests/cases/*.hex) checks/power_window.py \
-	  checks/pin_activity.py checks/saif.py checks/power_report.tcl,$(POWER_SIM_SETTINGS))
+	  checks/pin_activity.py checks/saif.py checks/power_report.tcl checks/flat_design.tcl,$(POWER_SIM_SETTINGS))
 
 $(POWER)/netlist/files.f: $(POWER)/netlist/inputs.sha
 	$(PYTHON) checks/power_netlist.py --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \

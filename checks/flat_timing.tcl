@@ -4,10 +4,7 @@ set started [clock milliseconds]
 set clock_name $::env(FLAT_CLOCK)
 set listed $::env(FLAT_LISTED_PATHS)
 
-proc fact {args} {
-  puts $::facts [join $args \t]
-  flush $::facts
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 proc peak_memory_mb {} {
   set status [open /proc/self/status]
@@ -59,32 +56,17 @@ proc inputs {} {
   foreach library $::env(FLAT_LIBERTY) {
     lappend files liberty $library
   }
-  set missing 0
-  foreach {kind path} $files {
-    set present [file isfile $path]
-    fact input $kind $path $present
-    if {!$present} {
-      incr missing
-    }
-  }
-  if {$missing} {
-    error "missing inputs: $missing"
-  }
+  check_inputs $files
 }
 
 proc link {} {
-  foreach library $::env(FLAT_LIBERTY) {
-    read_liberty $library
-  }
-  read_verilog $::env(FLAT_TOP_NETLIST)
-  read_verilog $::env(FLAT_PARTITION_NETLIST)
-  if {![link_design -hier -no_black_boxes $::env(FLAT_TOP)]} {
+  if {![link_levels $::env(FLAT_LIBERTY) $::env(FLAT_TOP_NETLIST) $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_TOP)]} {
     fact link 0 0 0
     error "$::env(FLAT_TOP) does not link: a cell or module is in no netlist or library"
   }
   set ::blocks {}
-  foreach block [get_cells -quiet -hierarchical -filter "ref_name == $::env(FLAT_PARTITION)" *] {
-    dict set ::blocks [get_full_name $block] 0
+  foreach block [partition_blocks $::env(FLAT_PARTITION)] {
+    dict set ::blocks $block 0
   }
   set ::leaves {top 0}
   foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {

@@ -2,10 +2,7 @@
 set facts [open $::env(POWER_FACTS) w]
 set started [clock milliseconds]
 
-proc fact {args} {
-  puts $::facts [join $args \t]
-  flush $::facts
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 proc step {name} {
   fact step $name [format %.1f [expr {([clock milliseconds] - $::started) / 1000.0}]]
@@ -20,31 +17,14 @@ proc inputs {} {
   foreach library $::env(POWER_LIBERTY) {
     lappend files liberty $library
   }
-  set missing 0
-  foreach {kind path} $files {
-    set present [file isfile $path]
-    fact input $kind $path $present
-    if {!$present} {
-      incr missing
-    }
-  }
-  if {$missing} {
-    error "missing inputs: $missing"
-  }
+  check_inputs $files
 }
 
 proc link {} {
-  foreach library $::env(POWER_LIBERTY) {
-    read_liberty $library
-  }
-  read_verilog $::env(POWER_TOP_NETLIST)
-  read_verilog $::env(POWER_PARTITION_NETLIST)
-  if {![link_design -hier -no_black_boxes $::env(POWER_TOP)]} {
+  if {![link_levels $::env(POWER_LIBERTY) $::env(POWER_TOP_NETLIST) $::env(POWER_PARTITION_NETLIST) $::env(POWER_TOP)]} {
     error "$::env(POWER_TOP) does not link: a cell or module is in no netlist or library"
   }
-  set ::blocks [lmap block [get_cells -quiet -hierarchical -filter "ref_name == $::env(POWER_PARTITION)" *] {
-    get_full_name $block
-  }]
+  set ::blocks [partition_blocks $::env(POWER_PARTITION)]
   fact blocks [llength $::blocks]
   if {![llength $::blocks]} {
     error "$::env(POWER_TOP) holds no $::env(POWER_PARTITION)"

@@ -219,3 +219,25 @@ give that figure.
      - 5 shorts, 8,538 deck markers
      - 6,232
      - `signoff-top-1 <signoff-top-1.rst>`_
+   * - flow-4
+     - both
+     - 5b70e1b
+     - GDS
+     - partition -20.8, top -61.4
+     - partition -115
+     - +9.4, +0.04 (SS)
+     - 0
+     - 0, 3
+     - -
+     - `flow-4 <flow-4.rst>`_
+   * - signoff-3
+     - partition
+     - 5b70e1b (layout of flow-4)
+     - sign-off (GDS)
+     - -14.4
+     - -27.8
+     - +8.0
+     - 0
+     - 0
+     - -
+     - `signoff-3 <signoff-3.rst>`_

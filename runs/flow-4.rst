@@ -1,0 +1,39 @@
+Flow 4: the partition's post-route ECO and the top's clock trunk
+================================================================
+
+Both levels were rebuilt from the floorplan with the scripts of commit 5b70e1b, at eight
+cores for the partition (10 minutes with the ECO and the views) and six for the top (7.5
+minutes). Two changes decide this run.
+
+The partition's route stage stopped about 20 ps short of setup, at ends behind nets that
+the detailed router takes round a pair of SRAM columns, 200 to 320 um of wire for 40 um of
+span. Repair from the worst end changed nothing there. The new ECO stage holds those ends
+out for its rounds and repairs every other path by sizing and threshold swaps on the
+extracted wires, then routes the touched nets again. In this build it resized 412 cells
+(306 threshold swaps, 71 up, 35 down) and cut the flow's TNS from -1,295 to -115 ps. The
+worst end stays where the detour leaves it.
+
+The top's stock tree had balanced its registers against the partitions' insertion delay
+through 35 buffers in series. The top now has a trunk to the partitions' root gates with
+its own registers on a tap beside each gate, as the specification's Clock skew section
+describes. The flow's hold repair then closes, and the setup misses that remain are on the
+north input ports.
+
+=======================  ===================  ===================
+item                     flow-3               flow-4
+=======================  ===================  ===================
+partition setup (flow)   -20.4 ps, TNS -1.37  -20.8 ps, TNS -0.12
+                         ns                   ns
+partition hold           +9.4 ps              +9.4 ps
+partition router DRC     0                    0
+top setup (flow)         -64.6 ps             -61.4 ps
+top hold (flow)          -48.2 ps             +0.04 ps
+top router DRC           5 shorts on M5       3 shorts on M5
+=======================  ===================  ===================
+
+The three shorts are the top's M5 line ends running 11 nm past the inner end of a
+partition pin on its north edge, into the partition's blocked M5. A partition built with
+pins eight M5 widths deep instead of four was stopped at detailed routing. Its global
+route overflowed (3,704) and missed setup by 393 ps, against about 20 ps
+before, and the cause was not found in the time left, so the pins stay four widths deep
+and the shorts stay open.

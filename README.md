@@ -11,16 +11,18 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**Not signed off.** Both levels reach GDS. The partition's second whole sign-off run
-(runs/signoff-2.rst) failed only on two stale rows of `signoff/pending`, which are now
-removed, with setup (-6.0 ps) and one slew pin still open. The top has had no whole run.
-The figures below come from the layouts of commit 138d912's scripts unless a row says
-otherwise, and each names its run. Commit 54ea8a9 then moved the clock gates' test
-enables to test_mode, which changes both layouts (runs/scan-enable.rst).
+**Not signed off.** Both levels reach GDS, and both have had a whole sign-off run. The
+layouts of the figures below are flow-4's (scripts of commit 5b70e1b, runs/flow-4.rst)
+unless a row says otherwise, and each row names its run. The partition's third whole run
+(runs/signoff-3.rst) leaves its setup (-14.4 ps at 8 endpoints) and 21 slew pins open,
+all on nets that the router detours round the SRAM columns. The top's only whole run
+(runs/signoff-top-1.rst) was on flow-3's layout with the stock clock tree. The faults it
+found in the configuration, the scan constraints and the landing stacks are mended, and
+the top now has its planned clock trunk, but its input ports still miss setup and the
+deck has not run again on the rebuilt top.
 
-**RTL freeze** is declared at commit 7311b27, the last RTL change. Every run of this
-session used that RTL. A later RTL change needs a reason from a report, a review or a
-failing test.
+**RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
+that RTL. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -28,17 +30,17 @@ failing test.
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition -6.0 ps (sign-off) and -10.1 ps (flow), -20.4 ps (flow, commit 54ea8a9); top -50.4 ps (flow), -64.6 ps (commit 54ea8a9) | runs/signoff-2.rst; runs/flow-2.rst; runs/scan-enable.rst |
-| hold at SS and FF | 0 ps or more | partition +9.5 ps (sign-off); top -50.6 ps (flow, SS), -48.2 ps (commit 54ea8a9) | same |
+| setup at SS, 5% OCV | 0 ps or more | partition -14.4 ps at 8 endpoints (sign-off), -20.8 ps (flow); top -61.4 ps (flow), -68.7 ps in sign-off on flow-3's layout | runs/signoff-3.rst; runs/flow-4.rst; runs/signoff-top-1.rst |
+| hold at SS and FF | 0 ps or more | partition +8.0 ps (sign-off); top +0.04 ps (flow), -41.3 ps at FF in sign-off on flow-3's layout | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
-| clock skew through the hierarchy | 120 ps at most | 98.6 ps at SS and 66.5 ps at FF across 172,958 registers; flat setup -49.3 ps and hold -43.3 ps (FF) | `make check-flat`, runs/flow-2.rst |
-| SLVT share | 28% at most | 12.25% of 839,081 instances of the routed layouts | `make check-slvt`, runs/flow-2.rst |
+| clock skew through the hierarchy | 120 ps at most | 104.9 ps at SS and 80.6 ps at FF across 172,958 registers; flat setup -86.5 ps and hold -25.7 ps (SS), all at the top's ports | `make check-flat` on flow-4 |
+| SLVT share | 28% at most | 12.88% of 821,142 instances of the routed layouts | `make check-slvt` on flow-4 |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
-| idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) | `make check-power`, runs/power-1.rst |
+| idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) on flow-3's layouts | `make check-power`, runs/power-1.rst |
 | partial-load power | 50% of full load at most | 44.4% (209.12 mW) | `make check-power`, runs/power-1.rst |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/power-1.rst |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check, 69.3 mW); top not run | runs/signoff-2.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 (93.3%) and 19 of 20 in control (95%); top 93% and 95% (commit c3fe4b7) | runs/signoff-2.rst, runs/function-checks.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check); top stopped on a configuration fault in its only whole run, since mended, and not run again | runs/signoff-3.rst, runs/signoff-top-1.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
 
@@ -48,21 +50,24 @@ Closed: the specification with its review table, the reference model and its vec
 the whole RTL at full size (frozen), the testbench (nine runs, passing from zero, from
 random starts and from all ones), constraints for the three modes, synthesis, floorplan,
 power grid, scan insertion with every chain shifting on the final netlists of both
-levels (12 of 12 and 104 of 104, commit 54ea8a9), BIST through the TAP on the final
-netlists, clock tree, routing and GDS at both levels, the partition's timing views,
-equivalence of both routed netlists with their RTL, the partition's whole sign-off run,
-the project's own checks (SLVT share, gated flops, unknown outputs after reset, scan
-shift, BIST, flat timing, idle and partial-load power, SRAM enables, layout integrity,
+levels (12 of 12 and 104 of 104), BIST through the TAP on the final netlists, clock trees
+at both levels with the top's trunk and taps, the partition's post-route ECO, routing and
+GDS at both levels, the partition's timing views, equivalence of both routed netlists
+with their RTL, a whole sign-off run at each level, the project's own checks (SLVT share,
+gated flops, unknown outputs after reset, scan shift, BIST, flat timing, idle and
+partial-load power, SRAM enables, proofs of unreachable mutants, layout integrity,
 equivalence and the flow's results, each seen to fail on a bad input), and CI.
 
-Open, each listed with its figure in `signoff/pending`: the partition's setup (-6.0 ps)
-and one slew pin, the top's timing (the planned clock trunk is not built) and its router
-shorts, flat timing through both levels, and the top's whole sign-off run. Three
-mutants survive in the partition's draw (runs/signoff-2.rst). Each is proved unreachable
-under the specification's tables by a proof on its unit (`tests/units/mutants/run.sh`,
-runs/function-checks.rst). The power runs start the netlists from random flop values,
-because from unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not,
-and the cause is not yet found (runs/power-1.rst).
+Open, each listed with its figure in `signoff/pending`: the partition's setup and slew
+pins on the detoured nets, the top's input-port timing, three M5 shorts at partition
+pins, the top's deck markers (M6 pads, mended and not rerun; and M4 markers inside the
+kit's SRAM layouts, which only the top's deck reads, a tool row), and flat timing through
+both levels. The top's deck takes about two hours and was run once. Of six surviving
+mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
+runs/function-checks.rst). The sixth, an engine clock gate held open, changes power only
+and has no test. The power runs start the netlists from random flop values, because from
+unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not, and the
+cause is not yet found (runs/power-1.rst). The power figures are from flow-3's layouts.
 
 ## Building and testing
 

@@ -37,3 +37,35 @@ pins eight M5 widths deep instead of four was stopped at detailed routing. Its g
 route overflowed (3,704) and missed setup by 393 ps, against about 20 ps
 before, and the cause was not found in the time left, so the pins stay four widths deep
 and the shorts stay open.
+
+Sign-off of the top
+-------------------
+
+The sign-off command ran on flow-4's top with ``--only slack,electrical,clocks,crossings,routing``
+at four cores (out of ``build/so/top2``), beside the partition's whole run on the GDS that
+the top holds (runs/signoff-3.rst). Power, ir and levels need that run's result and were
+left out, and so was drc, which takes about two hours at the top.
+
+::
+
+    PASS  crossings    12 of 12 items passed, 111 s
+    PASS  electrical   19 of 19 items passed, 712 s
+    OPEN  slack        59 of 63 items passed, 714 s
+          fail setup/func/SS: -0.075649 ns (at least 0), tx_in_data[35] to u_pins.beat_data[35]$_DFF_P_/D;
+               817 of 15567 endpoints miss, by 28.89 ns in all
+          fail min_period/func/SS: -0.020877 ns (at least 0), g_partition[0].u_partition/core_clk
+
+==========================  ======================  ======================
+item                        signoff-top-1 (flow-3)  this run (flow-4)
+==========================  ======================  ======================
+setup, func/SS              -68.7 ps, 714 ends      -75.6 ps, 817 ends
+hold, FF                    -41.3 ps, 457 ends      met
+setup, shift/SS             -240.4 ps, 6 ends       met
+crossings                   fail (96 scan inputs)   pass
+==========================  ======================  ======================
+
+Every setup miss is on a north input port into the pin registers. A port's budget counts
+from a reference register, and the timer gives a path from a port no common-clock credit,
+so 5% OCV on about 1 ns of clock on each side comes off the 320 ps budget. A trial build
+on the partition's flow-3 views read -19.4 ps here. That this build reads -75.6 ps with
+the ECO's views was not analysed. Lower insertion at the port registers is the next step.

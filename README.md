@@ -18,8 +18,10 @@ unless a row says otherwise, and each row names its run. The partition's third w
 all on nets that the router detours round the SRAM columns. The top's only whole run
 (runs/signoff-top-1.rst) was on flow-3's layout with the stock clock tree. The faults it
 found in the configuration, the scan constraints and the landing stacks are mended, and
-the top now has its planned clock trunk, but its input ports still miss setup and the
-deck has not run again on the rebuilt top.
+the top now has its planned clock trunk. On flow-4's top, a sign-off run of slack,
+electrical, clocks, crossings and routing passes hold at every corner, electrical and
+crossings, but the north input ports miss setup by 75.6 ps, and the deck has not run
+again on the rebuilt top.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -30,8 +32,8 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition -14.4 ps at 8 endpoints (sign-off), -20.8 ps (flow); top -61.4 ps (flow), -68.7 ps in sign-off on flow-3's layout | runs/signoff-3.rst; runs/flow-4.rst; runs/signoff-top-1.rst |
-| hold at SS and FF | 0 ps or more | partition +8.0 ps (sign-off); top +0.04 ps (flow), -41.3 ps at FF in sign-off on flow-3's layout | same |
+| setup at SS, 5% OCV | 0 ps or more | partition -14.4 ps at 8 endpoints (sign-off), -20.8 ps (flow); top -75.6 ps at 817 input-port endpoints (sign-off, `--only`), -61.4 ps (flow) | runs/signoff-3.rst; runs/flow-4.rst |
+| hold at SS and FF | 0 ps or more | partition +8.0 ps (sign-off); top met at every corner (sign-off, `--only`), -41.3 ps at FF with the stock tree (runs/signoff-top-1.rst) | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
 | clock skew through the hierarchy | 120 ps at most | 104.9 ps at SS and 80.6 ps at FF across 172,958 registers; flat setup -86.5 ps and hold -25.7 ps (SS), all at the top's ports | `make check-flat` on flow-4 |
 | SLVT share | 28% at most | 12.88% of 821,142 instances of the routed layouts | `make check-slvt` on flow-4 |

@@ -87,8 +87,9 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        in the strips.
      - the top's placement and global route (M6 track use under the bus strips)
      - M6 carries signal wire on 30.1% of the north strip's track length and 16.6% of the
-       south strip's (routed top, runs/flow-2.rst); the bus paths miss at the top (flat
-       setup -49.3 ps)
+       south strip's (routed top, runs/flow-2.rst); on flow-4 the top's worst setup paths
+       in sign-off are at the north input ports (-75.6 ps), and flat timing reads -86.5 ps
+       at the same ports (runs/flow-4.rst)
    * - R9
      - Against the ideal clock, a north output keeps 368 ps for about 650 ps of insertion.
      - serious
@@ -96,7 +97,9 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        registers hang on leaves of equal depth so that they stay within 30 ps of their
        mean.
      - signoff's clocks and slack checks at the top
-     - not yet run at the top
+     - clocks passes at the top with the stock tree (runs/signoff-top-1.rst); with the
+       trunk of commit 5b70e1b hold is met and the input ports miss setup by 75.6 ps
+       (runs/flow-4.rst)
    * - R10
      - The root search step has about 480 ps of logic and wire, not 580.
      - moderate
@@ -111,13 +114,16 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A run-time copy of each SRAM Liberty without power groups, power.macro_mw at the
        specified figures, and SRAM clocks gated per access.
      - the partition's signoff power and ir checks
-     - passes in the partition's second whole run (runs/signoff-2.rst); the top's not run
+     - passes in the partition's second whole run (runs/signoff-2.rst); the top's run
+       stopped on SRAM figures given at the wrong level (runs/signoff-top-1.rst), since
+       mended and not run again
    * - R12
      - With three bump rows a checkerboard puts both nets under each M9 strap.
      - moderate
      - Whole bump columns alternate VDD and VSS.
      - the top's ir check with the bump sites as sources
-     - not yet run at the top
+     - not yet judged: the top's only whole run stopped before ir on a configuration
+       fault, since mended (runs/signoff-top-1.rst)
    * - R13
      - The engine-count rule could pick six engines, which gives 144 SRAMs.
      - moderate

@@ -14,6 +14,11 @@ This is the GDS that the top's layout of flow-4 holds.
           fail setup/func/SS: -0.014378 ns (at least 0), u_bist.bist_active$_DFFE_PP_/QN to
                g_engine[4].u_engine.u_exact_sram.u_gate.u_icg/ENA; 8 of 46472 endpoints miss,
                by 0.02777 ns in all
+    PASS  drc          3 of 3 items passed, 2843 s
+    FAIL  clocks       13 of 15 items passed, 2971 s
+          fail port_skew/func/SS/core_clk: 0.039828 ns (at most 0.03545), tx_amp_data[30]$_DFFE_PP_/CLK
+               at 0.3387, mean 0.3785; 59 of 454 port registers over
+    PASS  mutants      2 of 2 items passed, 3245 s
 
 =====================  ======================  ======================
 item                   signoff-2 (flow-2)      this run (flow-4)
@@ -21,6 +26,7 @@ item                   signoff-2 (flow-2)      this run (flow-4)
 setup, func/SS         -6.0 ps, 6 ends         -14.4 ps, 8 ends
 hold, FF               +9.5 ps                 +8.0 ps
 pins over slew, SS     1 (340 ps)              21 (517 ps)
+port-register skew     passes                  39.8 ps (35.45 allowed)
 =====================  ======================  ======================
 
 Flow-2 predates the test-enable move of commit 54ea8a9, whose layout read -20.4 ps in
@@ -34,3 +40,12 @@ each such net was tried, and the router detoured the new nets as far again. A re
 copy of ``bist_active`` in each engine, or a crossing corridor in the floorplan, would
 remove the detours. Neither was tried, since the first is an RTL change after the freeze
 and the second moves every SRAM.
+
+The port-register skew is new in this run and its cause was not analysed. Every other
+check that had reported by 23:37 passed: lock, placement, size, structure, design, grid,
+crossings, lvs, equiv, bench, macros, parasitics, corners, coverage, rtl, routing, drc,
+exceptions, constrained, sdc and mutants, with the same three survivors as in
+runs/signoff-2.rst, all proved unreachable (runs/function-checks.rst). The deck's pass
+here covers the partition's GDS with its SRAMs taken as the kit's black boxes. The
+gate-level runs, power and ir were still running when this record was written, and
+their results are not in it.

@@ -54,6 +54,7 @@ left out, and so was drc, which takes about two hours at the top.
           fail setup/func/SS: -0.075649 ns (at least 0), tx_in_data[35] to u_pins.beat_data[35]$_DFF_P_/D;
                817 of 15567 endpoints miss, by 28.89 ns in all
           fail min_period/func/SS: -0.020877 ns (at least 0), g_partition[0].u_partition/core_clk
+    OPEN  routing      4 of 5 items passed, 1732 s
 
 ==========================  ======================  ======================
 item                        signoff-top-1 (flow-3)  this run (flow-4)

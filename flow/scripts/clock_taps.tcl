@@ -8,15 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # Nets behind clock gates below a clock net
 proc gated_nets_below {net} {
   set nets {}
@@ -37,15 +28,10 @@ proc gated_nets_below {net} {
 
 # taps, west to east
 set taps {}
-foreach partition [$block getInsts] {
-  if {![[$partition getMaster] isBlock]} {
-    continue
-  }
-  lassign [[$partition findITerm core_clk] getAvgXY] found pin_x pin_y
-  set gate [driver_of [[$partition findITerm core_clk] getNet]]
+foreach root [partition_roots] {
+  lassign $root pin_x gate
   lappend taps [list $pin_x [[$gate findITerm CLK] getNet]]
 }
-set taps [lsort -integer -index 0 $taps]
 
 set tap_nets {}
 set tap_x {}

@@ -9,15 +9,6 @@ set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set spacing [expr {round($::env(CLOCK_TRUNK_SPACING) * $dbu)}]
 set ::trunk_cells {}
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # One repeater at x y on net; returns the net that it drives.
 proc repeater {net x y name} {
   set block [ord::get_db_block]
@@ -43,18 +34,7 @@ proc branch {net x_from x_to y spacing name} {
   return $net
 }
 
-# root gates, west to east
-set gates {}
-foreach partition [$block getInsts] {
-  if {![[$partition getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$partition findITerm core_clk]
-  set gate [driver_of [$clock_pin getNet]]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  lappend gates [list $pin_x $gate [$partition getName]]
-}
-set gates [lsort -integer -index 0 $gates]
+set gates [partition_roots]
 if {[llength $gates] != 8} {
   utl::error FLW 962 "the trunk is drawn for 8 partitions, not [llength $gates]"
 }

@@ -30,27 +30,13 @@ proc enable_cells {gate} {
   return $cells
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set root_gates {}
-foreach partition [$block getInsts] {
-  if {![[$partition getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$partition findITerm core_clk]
-  set gate [driver_of [$clock_pin getNet]]
+foreach root [partition_roots] {
+  lassign $root pin_x gate partition
   if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
     utl::error FLW 960 "[$partition getName] is not clocked by a clock gate"
   }
 
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
   set row_y ""
   foreach row [$block getRows] {
     set bounds [$row getBBox]

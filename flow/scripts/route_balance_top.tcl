@@ -7,21 +7,15 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-proc read_balance_extraction {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_balance.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_balance.spef
-  }
-}
+source $::env(FLOW_SCRIPTS)/extraction.tcl
 
-read_balance_extraction
+read_extraction 5_2_route_balance
 global_route -start_incremental
 balance_clock {}
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
-read_balance_extraction
+read_extraction 5_2_route_balance
 balance_clock {} 0
 
 source $::env(FLOW_SCRIPTS)/route_repair.tcl

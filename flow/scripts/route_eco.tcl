@@ -20,12 +20,10 @@ set setup_margin 5
 set slow_slew 256
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 0]
 
-proc read_extraction {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-  }
+source $::env(FLOW_SCRIPTS)/extraction.tcl
+
+proc read_eco_extraction {} {
+  read_extraction 5_4_eco
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -37,7 +35,7 @@ proc reroute {} {
   check_placement
   global_route -end_incremental
   detailed_route {*}$::route_args
-  read_extraction
+  read_eco_extraction
 }
 
 # Nets whose routed wire is over three times their span and breaks the slew limit at a load
@@ -97,7 +95,7 @@ proc wire_bound_paths {nets} {
 }
 
 remove_fillers
-read_extraction
+read_eco_extraction
 
 # setup rounds
 for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0} {incr round} {

@@ -5,13 +5,7 @@
 # wires again, so it takes up to three rounds. Hold met before it, with the margin, and only
 # what setup repair takes back is mended after. The detailed route's session holds no
 # dont-use list, and without one repair picked delay cells as buffers.
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
+source $::env(FLOW_SCRIPTS)/extraction.tcl
 
 proc reroute {} {
   detailed_placement

@@ -1,17 +1,13 @@
 """Write the file list of the BIST run on the top's netlist with the partition's netlist in every instance."""
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
+import netlist
 import scan_chains
 
 CHECKS = Path(__file__).resolve().parent
-
-
-def modules(path):
-    return re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
 
 
 def main():
@@ -28,12 +24,11 @@ def main():
         if not path.is_file():
             print(f"FAIL bist: {path} is missing")
             return 1
-    top = modules(arguments.netlist)
-    partition = modules(arguments.partition)
-    if top != ["kpalime_dm"] or partition != ["shaping_partition"]:
-        print(f"FAIL bist: expected one kpalime_dm and one shaping_partition, found {top} and {partition}")
+    try:
+        instances = netlist.partition_instances(arguments.netlist, arguments.partition)
+    except ValueError as error:
+        print(f"FAIL bist: {error}")
         return 1
-    instances = len(re.findall(r"^\s*shaping_partition\s", arguments.netlist.read_text(), re.M))
     if instances != arguments.partitions:
         print(f"FAIL bist: the top's netlist holds {instances} partitions, expected {arguments.partitions}")
         return 1

@@ -413,3 +413,11 @@ def masters_from_module(module):
     """Pin directions of a hardened block, from its own netlist's ports."""
     pins = {name: direction.upper() for name, (direction, _) in module.ports.items()}
     return {"class": "BLOCK", "pins": pins}
+
+
+def partition_instances(top, partition):
+    """Partition instances in the top's netlist, once each file holds only its own module."""
+    found = [re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M) for path in (top, partition)]
+    if found != [["kpalime_dm"], ["shaping_partition"]]:
+        raise ValueError(f"expected one kpalime_dm and one shaping_partition, found {found[0]} and {found[1]}")
+    return len(re.findall(r"^\s*shaping_partition\s", top.read_text(), re.M))

@@ -1,15 +1,11 @@
 """Write the file list of the testbench's power runs on the top's netlist with the partition's in every instance."""
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
+import netlist
 import scan_chains
-
-
-def modules(path):
-    return re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
 
 
 def main():
@@ -27,12 +23,11 @@ def main():
         if not path.is_file():
             print(f"FAIL power: {path} is missing")
             return 1
-    top = modules(arguments.top)
-    partition = modules(arguments.partition)
-    if top != ["kpalime_dm"] or partition != ["shaping_partition"]:
-        print(f"FAIL power: expected one kpalime_dm and one shaping_partition, found {top} and {partition}")
+    try:
+        instances = netlist.partition_instances(arguments.top, arguments.partition)
+    except ValueError as error:
+        print(f"FAIL power: {error}")
         return 1
-    instances = len(re.findall(r"^\s*shaping_partition\s", arguments.top.read_text(), re.M))
     if instances != arguments.partitions:
         print(f"FAIL power: the top's netlist holds {instances} partitions, expected {arguments.partitions}")
         return 1

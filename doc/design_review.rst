@@ -97,9 +97,9 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        registers hang on leaves of equal depth so that they stay within 30 ps of their
        mean.
      - signoff's clocks and slack checks at the top
-     - clocks passes at the top with the stock tree (runs/signoff-top-1.rst); with the
-       trunk of commit 5b70e1b hold is met and the input ports miss setup by 75.6 ps
-       (runs/flow-4.rst)
+     - with the trunk of commit 5b70e1b the 1,428 port registers stay within 18.0 ps of
+       their mean at SS and 20.6 ps at FF (clocks passes), hold is met, and the north input
+       ports miss setup by 75.6 ps (runs/flow-4.rst)
    * - R10
      - The root search step has about 480 ps of logic and wire, not 580.
      - moderate

@@ -55,6 +55,11 @@ left out, and so was drc, which takes about two hours at the top.
                817 of 15567 endpoints miss, by 28.89 ns in all
           fail min_period/func/SS: -0.020877 ns (at least 0), g_partition[0].u_partition/core_clk
     OPEN  routing      4 of 5 items passed, 1732 s
+          fail rules/Short/M5: 3 in routing/violations.txt: _06444_ and inst:g_partition[1].u_partition
+               at 248.316 159.738 um, ...
+    PASS  clocks       24 of 24 items passed, 2118 s
+          port_skew/func/SS/core_clk: 0.017979 ns (at most 0.03545), u_pins.rx_beat_amp[257]$_DFF_P_/CLK
+               at 0.9798, mean 0.9978; 0 of 1428 port registers over
 
 ==========================  ======================  ======================
 item                        signoff-top-1 (flow-3)  this run (flow-4)
@@ -63,6 +68,7 @@ setup, func/SS              -68.7 ps, 714 ends      -75.6 ps, 817 ends
 hold, FF                    -41.3 ps, 457 ends      met
 setup, shift/SS             -240.4 ps, 6 ends       met
 crossings                   fail (96 scan inputs)   pass
+port-register spread, SS    passes                  18.0 ps, 1,428 registers
 ==========================  ======================  ======================
 
 Every setup miss is on a north input port into the pin registers. A port's budget counts

@@ -19,9 +19,10 @@ all on nets that the router detours round the SRAM columns. The top's only whole
 (runs/signoff-top-1.rst) was on flow-3's layout with the stock clock tree. The faults it
 found in the configuration, the scan constraints and the landing stacks are mended, and
 the top now has its planned clock trunk. On flow-4's top, a sign-off run of slack,
-electrical, clocks, crossings and routing passes hold at every corner, electrical and
-crossings, but the north input ports miss setup by 75.6 ps, and the deck has not run
-again on the rebuilt top.
+electrical, clocks, crossings and routing passes hold at every corner, electrical,
+crossings and clocks (the 1,428 port registers within 18.0 ps of their mean at SS), but
+the north input ports miss setup by 75.6 ps, and the deck has not run again on the
+rebuilt top.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.

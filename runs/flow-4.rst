@@ -76,3 +76,32 @@ from a reference register, and the timer gives a path from a port no common-cloc
 so 5% OCV on about 1 ns of clock on each side comes off the 320 ps budget. A trial build
 on the partition's flow-3 views read -19.4 ps here. That this build reads -75.6 ps with
 the ECO's views was not analysed. Lower insertion at the port registers is the next step.
+
+Trials that decided the scripts
+-------------------------------
+
+These ran in trial builds of the same RTL, from the saved stage databases, and none of
+them was kept whole. Figures are from the flow, at SS, and from sign-off where it ran.
+
+=========================================  ==============================  ==============================
+trial                                      result                          decision
+=========================================  ==============================  ==============================
+top trunk balanced at CTS only             setup -241.6 ps, hold -97.1 ps  the tap delays are set again
+                                           (flow); routed top tree 70 ps   on extracted wires after
+                                           faster and trunk 105 ps slower  routing
+                                           than estimated
+top trunk with delays set after routing,   setup -84.6 ps, hold +0.08 ps   the top's registers move onto
+registers on the builder's own tree        (flow); sign-off setup -101.4   taps at the trunk's ends, so
+                                           ps at 1,938 ends, no common     top to partition paths share
+                                           clock credit between levels     their clock
+top registers on the trunk's taps,         sign-off setup -19.4 ps at 198  kept (commit 5b70e1b)
+partition views of flow-3                  ends, hold -35.3 ps at FF
+double-width rule on the trunk             the router tapered every        default width, double spacing
+                                           segment, 105 ps slower
+partition ECO by repair_design             setup -194 ps after rerouting   sizing and threshold swaps
+                                                                           only
+partition ECO, a buffer halfway along      slew pins 22 to 3, setup -258   not kept: the new nets
+each detoured net                          then -148 ps                    detoured as far again
+partition ECO with routing capacity        setup -111 ps after the ECO,    not kept
+taken out of the gaps between SRAMs        72 nets still detoured
+=========================================  ==============================  ==============================

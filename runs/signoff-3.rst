@@ -2,8 +2,9 @@ Third whole sign-off of the partition
 =====================================
 
 The whole sign-off command ran on the partition's layout of flow-4 (scripts of commit
-5b70e1b, with the post-route ECO), at eight cores and with ``--record``, from 22:31.
-This is the GDS that the top's layout of flow-4 holds.
+5b70e1b, with the post-route ECO), at eight cores and with ``--record``, from 22:31 to 00:36 (2 h 05 min, 12.2 GB). The
+verdict was SIGNOFF FAIL with 23 checks passed. This is the GDS that the top's layout of
+flow-4 holds.
 
 ::
 
@@ -19,6 +20,10 @@ This is the GDS that the top's layout of flow-4 holds.
           fail port_skew/func/SS/core_clk: 0.039828 ns (at most 0.03545), tx_amp_data[30]$_DFFE_PP_/CLK
                at 0.3387, mean 0.3785; 59 of 454 port registers over
     PASS  mutants      2 of 2 items passed, 3245 s
+    PASS  power        3 of 3 items passed, 6074 s
+    PASS  ir           2 of 2 items passed, 6383 s
+    FAIL  gatesim      17 of 18 items passed, 7458 s
+          fail final/test=bist: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
 
 =====================  ======================  ======================
 item                   signoff-2 (flow-2)      this run (flow-4)
@@ -41,11 +46,16 @@ copy of ``bist_active`` in each engine, or a crossing corridor in the floorplan,
 remove the detours. Neither was tried, since the first is an RTL change after the freeze
 and the second moves every SRAM.
 
-The port-register skew is new in this run and its cause was not analysed. Every other
-check that had reported by 23:37 passed: lock, placement, size, structure, design, grid,
-crossings, lvs, equiv, bench, macros, parasitics, corners, coverage, rtl, routing, drc,
-exceptions, constrained, sdc and mutants, with the same three survivors as in
-runs/signoff-2.rst, all proved unreachable (runs/function-checks.rst). The deck's pass
-here covers the partition's GDS with its SRAMs taken as the kit's black boxes. The
-gate-level runs, power and ir were still running when this record was written, and
-their results are not in it.
+The port-register skew is new in this run and its cause was not analysed. Power and ir
+pass, and so do lock, placement, size, structure, design, grid, crossings, lvs, equiv,
+bench, macros, parasitics, corners, coverage, rtl, routing, drc, exceptions, constrained,
+sdc and mutants, with the same three survivors as in runs/signoff-2.rst, all proved
+unreachable (runs/function-checks.rst). The deck's pass covers the partition's GDS with
+its SRAMs taken as the kit's black boxes.
+
+The gate-level BIST test on the routed netlist gave no verdict within the command's 20
+minutes from any of its four starts, and its logs are empty. The same test passed on the
+synthesized netlist in this run (44,666 cycles), and on flow-2's routed netlist in
+runs/signoff-2.rst. This run shared the machine with a clean-clone CI run at eight cores
+and two other sign-off runs, so the time-out is most likely the load, but a time-out is
+no pass, and the test was not run again on a quiet machine.

@@ -15,7 +15,9 @@ The partition alone is in `runs/shaping_partition_final.png`.
 layouts of the figures below are flow-4's (scripts of commit 5b70e1b, runs/flow-4.rst)
 unless a row says otherwise, and each row names its run. The partition's third whole run
 (runs/signoff-3.rst) leaves its setup (-14.4 ps at 8 endpoints) and 21 slew pins open,
-all on nets that the router detours round the SRAM columns. The top's only whole run
+all on nets that the router detours round the SRAM columns, fails its port-register skew
+(39.8 ps against 35.45), and its gate-level BIST test on the routed netlist timed out on
+a loaded machine. Power, ir, drc and the rest pass. The top's only whole run
 (runs/signoff-top-1.rst) was on flow-3's layout with the stock clock tree. The faults it
 found in the configuration, the scan constraints and the landing stacks are mended, and
 the top now has its planned clock trunk. On flow-4's top, a sign-off run of slack,
@@ -42,7 +44,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) on flow-3's layouts | `make check-power`, runs/power-1.rst |
 | partial-load power | 50% of full load at most | 44.4% (209.12 mW) | `make check-power`, runs/power-1.rst |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/power-1.rst |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check); top stopped on a configuration fault in its only whole run, since mended, and not run again | runs/signoff-3.rst, runs/signoff-top-1.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check of runs/signoff-3.rst); top stopped on a configuration fault in its only whole run, since mended | runs/signoff-3.rst, runs/signoff-top-1.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |

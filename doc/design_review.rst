@@ -114,16 +114,15 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
      - A run-time copy of each SRAM Liberty without power groups, power.macro_mw at the
        specified figures, and SRAM clocks gated per access.
      - the partition's signoff power and ir checks
-     - passes in the partition's second whole run (runs/signoff-2.rst); the top's run
-       stopped on SRAM figures given at the wrong level (runs/signoff-top-1.rst), since
-       mended and not run again
+     - passes in the partition's third whole run (runs/signoff-3.rst); at the top each
+       partition counts with its run's 70.08 mW and ir passes (runs/flow-4.rst)
    * - R12
      - With three bump rows a checkerboard puts both nets under each M9 strap.
      - moderate
      - Whole bump columns alternate VDD and VSS.
      - the top's ir check with the bump sites as sources
-     - not yet judged: the top's only whole run stopped before ir on a configuration
-       fault, since mended (runs/signoff-top-1.rst)
+     - the top's ir check from the 270 bump points: 0.95% on VDD and 1.14% on VSS, within
+       1.8% (runs/flow-4.rst)
    * - R13
      - The engine-count rule could pick six engines, which gives 144 SRAMs.
      - moderate

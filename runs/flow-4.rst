@@ -71,6 +71,22 @@ crossings                   fail (96 scan inputs)   pass
 port-register spread, SS    passes                  18.0 ps, 1,428 registers
 ==========================  ======================  ======================
 
+After the partition's whole run had ended, ``--only power,ir,levels`` ran on the same top
+(out of ``build/so/top3``), with that run's result linked where the command looks for it::
+
+    PASS  power        4 of 4 items passed, 389 s
+          note: each shaping_partition counts with the 70.08 mW of its own run
+    PASS  ir           2 of 2 items passed, 1276 s
+          drop/VDD: 0.94771 % (at most 1.8), 6.63 mV at clkbuf_0_clock_tap_3_net (803.844, 161.19)
+          drop/VSS: 1.1401 % (at most 1.8), 7.98 mV at clock_trunk_2_0_1 (349.164, 162)
+    FAIL  levels       0 of 1 items passed, 0 s
+          fail shaping_partition: build/signoff/shaping_partition/report.json says FAIL
+    figures: power_mw=599.65
+
+The top draws 599.7 mW at TT on the workload, 560.6 mW of it in the eight partitions, and
+its static drop from the bump sites stays under 1.8% on both rails. Levels fails because
+the partition's own run failed (runs/signoff-3.rst).
+
 Every setup miss is on a north input port into the pin registers. A port's budget counts
 from a reference register, and the timer gives a path from a port no common-clock credit,
 so 5% OCV on about 1 ns of clock on each side comes off the 320 ps budget. A trial build

@@ -44,7 +44,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) on flow-3's layouts | `make check-power`, runs/power-1.rst |
 | partial-load power | 50% of full load at most | 44.4% (209.12 mW) | `make check-power`, runs/power-1.rst |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/power-1.rst |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check of runs/signoff-3.rst); top stopped on a configuration fault in its only whole run, since mended | runs/signoff-3.rst, runs/signoff-top-1.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check); top 0.95% on VDD and 1.14% on VSS from the bump sites, at 599.7 mW | runs/signoff-3.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |

@@ -26,6 +26,10 @@ crossings and clocks (the 1,428 port registers within 18.0 ps of their mean at S
 the north input ports miss setup by 75.6 ps, and the deck has not run again on the
 rebuilt top.
 
+Commits after 5b70e1b only share code between scripts and bring the records up to date.
+A clean-clone CI run at commit 1b72f43 rebuilt both levels with the same database hashes
+after the tree, routing and fill as flow-4, and measured the power rows below.
+
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -41,9 +45,9 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | clock skew through the hierarchy | 120 ps at most | 104.9 ps at SS and 80.6 ps at FF across 172,958 registers; flat setup -86.5 ps and hold -25.7 ps (SS), all at the top's ports | `make check-flat` on flow-4 |
 | SLVT share | 28% at most | 12.88% of 821,142 instances of the routed layouts | `make check-slvt` on flow-4 |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
-| idle power | 15% of full load at most | 5.6% (26.14 of 470.51 mW, standard cells at SS) on flow-3's layouts | `make check-power`, runs/power-1.rst |
-| partial-load power | 50% of full load at most | 44.4% (209.12 mW) | `make check-power`, runs/power-1.rst |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/power-1.rst |
+| idle power | 15% of full load at most | 5.1% (24.14 of 476.26 mW, standard cells at SS) on flow-4's netlists | `make check-power` in the clean-clone CI run at commit 1b72f43; runs/power-1.rst for the method |
+| partial-load power | 50% of full load at most | 44.3% (210.75 mW) | same |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, same run |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check); top 0.95% on VDD and 1.14% on VSS from the bump sites, at 599.7 mW | runs/signoff-3.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
@@ -72,7 +76,7 @@ mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes power only
 and has no test. The power runs start the netlists from random flop values, because from
 unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not, and the
-cause is not yet found (runs/power-1.rst). The power figures are from flow-3's layouts.
+cause is not yet found (runs/power-1.rst).
 
 ## Building and testing
 

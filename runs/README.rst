@@ -241,3 +241,25 @@ give that figure.
      - 0
      - -
      - `signoff-3 <signoff-3.rst>`_
+   * - signoff-top-2
+     - top
+     - 5b70e1b (layout of flow-4)
+     - sign-off, ``--only`` (no drc)
+     - -75.6
+     - -28,890
+     - met
+     - 0
+     - 3 shorts
+     - -
+     - `flow-4 <flow-4.rst>`_
+   * - ci-1
+     - both
+     - 1b72f43
+     - clean-clone CI, GDS and own checks
+     - as flow-4
+     - -
+     - -
+     - 0
+     - 0, 3
+     - -
+     - `flow-4 <flow-4.rst>`_

@@ -121,3 +121,14 @@ each detoured net                          then -148 ps                    detou
 partition ECO with routing capacity        setup -111 ps after the ECO,    not kept
 taken out of the gaps between SRAMs        72 nets still detoured
 =========================================  ==============================  ==============================
+
+Clean-clone CI run
+------------------
+
+``.ci/run`` ran from a clean clone at commit 1b72f43 with an empty HOME and an empty build
+folder, and passed (exit 0) in 78 min 54 s, on a machine shared with two sign-off runs.
+It rebuilt both levels with the same database hashes after the tree, routing and fill as
+this record's layouts, so the later commits, which only share code between scripts,
+change no layout. Its own checks measured idle power at 5.1% and partial load at 44.3% of
+476.26 mW on these netlists, no SRAM enabled in idle, and 48 of 120 at partial load, all
+on engines 0 and 1. Every check was seen to fail on its bad input (13 caught, 0 missed).

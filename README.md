@@ -65,7 +65,9 @@ GDS at both levels, the partition's timing views, equivalence of both routed net
 with their RTL, a whole sign-off run at each level, the project's own checks (SLVT share,
 gated flops, unknown outputs after reset, scan shift, BIST, flat timing, idle and
 partial-load power, SRAM enables, proofs of unreachable mutants, layout integrity,
-equivalence and the flow's results, each seen to fail on a bad input), and CI.
+equivalence and the flow's results, each seen to fail on a bad input), and CI (a
+clean-clone run at commit 1b72f43 passed in 79 minutes on a machine shared with two
+sign-off runs).
 
 Open, each listed with its figure in `signoff/pending`: the partition's setup and slew
 pins on the detoured nets, the top's input-port timing, three M5 shorts at partition

@@ -37,8 +37,14 @@ proc column_rank {inst} {
 set column_width 0.0
 # The lowest read-data pin of an SRAM lies at its bottom edge, too near an SRAM below it for
 # the router. A row's height between the SRAMs of a column gives it room.
-set gap [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set column_height [expr {-$gap}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set gap $row_height
+# Between the root table and the level-2 tables a corridor of PARTITION_CORRIDOR_ROWS rows
+# crosses every column at mid-height. M2 to M4 are blocked over an SRAM and the partition
+# routes no higher than M5, whose tracks run north to south, so without it every east-west
+# net between two engines' strips went round the end of a column pair.
+set corridor [expr {$::env(PARTITION_CORRIDOR_ROWS) * $row_height}]
+set column_height [expr {$corridor - 2 * $gap}]
 foreach inst [dict get $engines [lindex [dict keys $engines] 0]] {
   set master [$inst getMaster]
   set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
@@ -67,7 +73,7 @@ foreach engine [lsort -integer [dict keys $engines]] {
     place_macro -macro_name [$inst getName] -location [list $column_west $top] \
       -orientation $orientation
     $inst setPlacementStatus FIRM
-    set top [expr {$top - $gap}]
+    set top [expr {$top - ([column_rank $inst] == 0 ? $corridor : $gap)}]
   }
   incr index
 }

@@ -43,6 +43,12 @@ export CORE_AREA = 1.08 1.08 217.08 141.48
 # pins, macros, keep-outs and grid
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_partition.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_partition.tcl
+# A corridor of 20 rows (5.4 um, 112 M4 tracks) crosses the SRAM columns between the root
+# and the level-2 tables. In flow-4's routed partition 64 and 85 nets with every pin beside
+# the columns crossed the two column pairs, at 140 to 170 um of wire each, and every setup
+# and slew miss of the partition's third whole sign-off run was on such a net. Rows over the
+# columns' ends move into the corridor, so the strips above and below each lose 2.6 um.
+export PARTITION_CORRIDOR_ROWS = 20
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08

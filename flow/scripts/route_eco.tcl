@@ -97,6 +97,10 @@ proc wire_bound_paths {nets} {
 remove_fillers
 read_eco_extraction
 
+# port registers brought to the mean clock arrival
+source $::env(FLOW_SCRIPTS)/port_balance.tcl
+balance_port_registers {global_route -start_incremental} reroute
+
 # setup rounds
 for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0} {incr round} {
   set wire_nets [detoured_slow_nets]

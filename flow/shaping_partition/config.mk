@@ -42,6 +42,11 @@ export CORE_AREA = 1.08 1.08 217.08 141.48
 
 # pins, macros, keep-outs and grid
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_partition.tcl
+# Pins eight M5 widths (192 nm) deep. The top's router reaches a pin by a via from an M6 track,
+# whose crossings lie 80 and 144 nm in from the partition's edges, and the via's M5
+# enclosure reaches 27 nm past its centre. With pins four widths deep (96 nm) it ran 11 nm
+# past the pin into the partition's blocked M5: router shorts at the top (flow-4).
+export PIN_DEPTH_WIDTHS = 8
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_partition.tcl
 # A corridor of 20 rows (5.4 um, 112 M4 tracks) crosses the SRAM columns between the root
 # and the level-2 tables. In flow-4's routed partition 64 and 85 nets with every pin beside
@@ -87,6 +92,11 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -m
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Port registers more than 12 ps before the registers' mean arrival on the routed wires get a
+# delay repeater ahead of their clock pins in the ECO stage (port_balance.tcl), so that all
+# stay within sign-off's 35 ps.
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_BALANCE_EARLY_PS = 12
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -137,7 +137,11 @@ Ports
 North ports have 320 ps of input and output delay and south ports 280 ps, counted from
 the mean clock arrival at the port registers. Every top port is registered at the pin,
 and signoff holds those registers within 30 ps of their mean at every corner, so the
-port registers along each edge hang on leaves of the same depth.
+port registers along each edge hang on leaves of the same depth. In the partition, whose
+limit is 5% of the period (35.45 ps), the tree builder balances the port registers with
+the other 20,000 sinks, and the routed wires left some up to 40 ps early. After routing,
+the partition's ECO stage measures them against the mean arrival at SS and puts a delay
+buffer ahead of the clock pins of those more than 12 ps early.
 
 Clock skew
 ~~~~~~~~~~
@@ -433,6 +437,15 @@ the partition has about twice the planned cell area.
 Each engine is an SRAM column (one 256 x 64 and two 128 x 64 macros, 16.72 um wide),
 and columns face their logic in pairs, since the macros' pins are on their left edge.
 Payload ports sit on the partition's north edge and amplitude ports on its south edge.
+An SRAM blocks M2 to M4, and the partition routes no higher than M5, whose tracks run
+north to south, so an east-west net can cross a column only where there is no SRAM. A
+corridor of 20 rows (5.4 um, 112 M4 tracks) therefore runs through every column between
+the root table and the level-2 tables, and the strips above and below the columns are
+2.6 um lower for it. Without it, nets between two engines' strips went round the ends of
+a column pair, 200 to 320 um of wire for 40 um of span, and every setup and slew miss of
+the partition's third whole sign-off run lay on such a net. The partition's pins are eight
+M5 widths (192 nm) deep, so that the top's via from an M6 track onto a pin, whose
+enclosure reaches 27 nm past a crossing 80 or 144 nm in from the edge, stays on the pin.
 
 The top's die is 1,827.36 x 182.52 um (10.0:1): eight partitions with 8.64 um channels
 and 10.8 um at each end, a 21.6 um north strip and a 16.2 um south strip. The

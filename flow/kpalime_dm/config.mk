@@ -89,6 +89,10 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export MIN_CLK_ROUTING_LAYER = M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The last hold repair after routing aims 10 ps past zero: on flow-5's top sign-off read hold
+# at the north inputs 6.1 ps worse than the flow, whose reference register for the port
+# budgets is chosen over both corners at once.
+export ROUTE_HOLD_MARGIN = 10
 
 # routing layers, with M8 and M9 for the supply alone
 export MIN_ROUTING_LAYER = M2

@@ -30,9 +30,11 @@ for {set round 0} {$round < 3 && [sta::worst_slack -max] < 0} {incr round} {
 # A hold miss fails at every clock rate and a setup miss only at this one, so hold repair may
 # take setup slack where a path has too narrow a window for both: at the top's north inputs
 # (320 ps budget, -min 0) the early and late clock of about 1 ns differ by 130 ps at SS and
-# 86 ps at FF, and the route stage left hold at -26.6 ps there without this.
-if {[sta::worst_slack -min] < 0} {
+# 86 ps at FF, and the route stage left hold at -26.6 ps there without this. ROUTE_HOLD_MARGIN
+# covers the difference between the flow's port reference and sign-off's.
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 0}]
+if {[sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0 -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   reroute
 }

@@ -143,6 +143,17 @@ the other 20,000 sinks, and the routed wires left some up to 40 ps early. After 
 the partition's ECO stage measures them against the mean arrival at SS and puts a delay
 buffer ahead of the clock pins of those more than 12 ps early.
 
+Counting from the mean arrival keeps the insertion delay out of the budget only on
+average. With 5% derates, early and late, on every cell and net of the clock, and no
+credit for a common clock path on a path from a port, the reference register's late
+arrival and the pin register's early one differ by about 13% of the whole latency. At the
+top, where the registers sit about 960 ps down the trunk at SS (650 ps at FF), that is
+about 130 ps at SS and 86 ps at FF. A north input (320 ps of input delay, 0 at least)
+then has no delay that meets both setup at SS and hold at FF, since a hold buffer is
+about 2.2 times slower at SS than at FF. The flow meets hold first there, and the north
+inputs miss setup by the difference. The plan's reasoning that insertion delay does not
+eat the budget holds for the partitions (about 350 ps of latency) but not at the top.
+
 Clock skew
 ~~~~~~~~~~
 

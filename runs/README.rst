@@ -263,3 +263,25 @@ give that figure.
      - 0, 3
      - -
      - `flow-4 <flow-4.rst>`_
+   * - flow-5
+     - both
+     - aee506b
+     - GDS
+     - partition +0.22, top -50.67
+     - partition 0, top -9,405
+     - +8.08, +9.98
+     - 6 (partition)
+     - 0, 0
+     - 16,114 (partition)
+     - `flow-5 <flow-5.rst>`_
+   * - signoff-top-3
+     - top
+     - aee506b (layout of flow-5)
+     - sign-off, ``--only``; deck stopped at 413 of 696 windows
+     - -48.5
+     - -8,136
+     - +1.6
+     - 0
+     - 0 shorts
+     - -
+     - `signoff-top-3 <signoff-top-3.rst>`_

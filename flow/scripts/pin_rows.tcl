@@ -47,7 +47,8 @@ proc place_pin_row {names edge layer low high} {
     set tracks [$grid getGridY]
   }
   set width [expr {[$tech_layer getWidth] / double($dbu)}]
-  set depth [expr {[expr {[info exists ::env(PIN_DEPTH_WIDTHS)] ? $::env(PIN_DEPTH_WIDTHS) : 4}] * $width}]
+  set widths [expr {[info exists ::env(PIN_DEPTH_WIDTHS)] ? $::env(PIN_DEPTH_WIDTHS) : 4}]
+  set depth [expr {$widths * $width}]
   set count [llength $names]
   set step [expr {($high - $low) / double($count)}]
   set used {}

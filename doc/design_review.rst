@@ -87,9 +87,9 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        in the strips.
      - the top's placement and global route (M6 track use under the bus strips)
      - M6 carries signal wire on 30.1% of the north strip's track length and 16.6% of the
-       south strip's (routed top, runs/flow-2.rst); on flow-4 the top's worst setup paths
-       in sign-off are at the north input ports (-75.6 ps), and flat timing reads -86.5 ps
-       at the same ports (runs/flow-4.rst)
+       south strip's (routed top, runs/flow-2.rst); on flow-5 the top's only setup misses
+       in sign-off are at the north input ports (-48.5 ps), where the clock's derates, not
+       the buses, take the window (runs/signoff-top-3.rst)
    * - R9
      - Against the ideal clock, a north output keeps 368 ps for about 650 ps of insertion.
      - serious
@@ -97,9 +97,11 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        registers hang on leaves of equal depth so that they stay within 30 ps of their
        mean.
      - signoff's clocks and slack checks at the top
-     - with the trunk of commit 5b70e1b the 1,428 port registers stay within 18.0 ps of
-       their mean at SS and 20.6 ps at FF (clocks passes), hold is met, and the north input
-       ports miss setup by 75.6 ps (runs/flow-4.rst)
+     - on flow-5 the 1,428 port registers stay within 25.6 ps of their mean at SS and
+       14.6 ps at FF (clocks passes) and hold is met, but the north input ports miss setup
+       by 48.5 ps: the budget counts from the mean, yet the 5% derates on about 960 ps of
+       clock take about 130 ps at SS from the reference and pin registers together
+       (runs/signoff-top-3.rst)
    * - R10
      - The root search step has about 480 ps of logic and wire, not 580.
      - moderate

@@ -285,3 +285,14 @@ give that figure.
      - 0 shorts
      - -
      - `signoff-top-3 <signoff-top-3.rst>`_
+   * - signoff-4
+     - partition
+     - aee506b (layout of flow-5)
+     - whole sign-off, not ended when recorded
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - -
+     - `signoff-4 <signoff-4.rst>`_

@@ -2,11 +2,11 @@ Sign-off of the top on flow-5
 =============================
 
 The sign-off command ran on flow-5's top (scripts of commit aee506b, runs/flow-5.rst) in
-three parts, each with its own output folder: ``--only slack,electrical,clocks,crossings,routing``
-at three cores, ``--only drc`` at five, and ``--only power,ir,levels`` once the partition's
-whole run on the same layout (runs/signoff-4.rst) had ended. None of them is a whole run,
-so none gives a verdict; the top's only whole run is still runs/signoff-top-1.rst, on
-flow-3's layout.
+two parts, each with its own output folder: ``--only slack,electrical,clocks,crossings,routing``
+at three cores and ``--only drc`` at five. Power, ir and levels did not run on this
+layout, since levels needs the partition's whole run on the same GDS (runs/signoff-4.rst),
+which had not ended. Neither part is a whole run, so neither gives a verdict; the top's
+only whole run is still runs/signoff-top-1.rst, on flow-3's layout.
 
 ::
 

@@ -11,24 +11,25 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**Not signed off.** Both levels reach GDS, and both have had a whole sign-off run. The
-layouts of the figures below are flow-4's (scripts of commit 5b70e1b, runs/flow-4.rst)
-unless a row says otherwise, and each row names its run. The partition's third whole run
-(runs/signoff-3.rst) leaves its setup (-14.4 ps at 8 endpoints) and 21 slew pins open,
-all on nets that the router detours round the SRAM columns, fails its port-register skew
-(39.8 ps against 35.45), and its gate-level BIST test on the routed netlist timed out on
-a loaded machine. Power, ir, drc and the rest pass. The top's only whole run
-(runs/signoff-top-1.rst) was on flow-3's layout with the stock clock tree. The faults it
-found in the configuration, the scan constraints and the landing stacks are mended, and
-the top now has its planned clock trunk. On flow-4's top, a sign-off run of slack,
-electrical, clocks, crossings and routing passes hold at every corner, electrical,
-crossings and clocks (the 1,428 port registers within 18.0 ps of their mean at SS), but
-the north input ports miss setup by 75.6 ps, and the deck has not run again on the
-rebuilt top.
+**Not signed off.** Both levels reach GDS. The figures below come from flow-5's layouts
+(scripts of commit aee506b, runs/flow-5.rst) unless a row says otherwise, and each row
+names its run. A corridor through the partition's SRAM columns ended the detours that held
+its setup and slew. The partition's whole sign-off run on flow-5's GDS
+(runs/signoff-4.rst) had passed 18 checks, slack, electrical and routing among them, and
+was still running its deck, clocks, power, ir, mutants and gate-level tests when these
+records were written, so it has no verdict here. At the top, a sign-off run of slack,
+electrical, clocks, crossings and routing on flow-5 passes hold at every corner,
+electrical, crossings, clocks (the 1,428 port registers within 25.6 ps of their mean) and
+routing (no short left at the partitions' pins), but the north inputs miss setup by 48.5
+ps (runs/signoff-top-3.rst). Their window is too narrow for setup and hold together,
+because the derates act on about 960 ps of clock at the top (the Ports section of the
+specification). The top's deck was started again on flow-5 and stopped before its end to
+free memory for the partition's run. The top's only whole run (runs/signoff-top-1.rst) is
+on flow-3's layout.
 
-Commits after 5b70e1b only share code between scripts and bring the records up to date.
-A clean-clone CI run at commit 1b72f43 rebuilt both levels with the same database hashes
-after the tree, routing and fill as flow-4, and measured the power rows below.
+Commits after aee506b change records only, apart from one line of pin_rows.tcl that reads
+the pin depth into a variable of its own. Rebuilt at commit a543f3c at eight cores, both
+levels gave the same database hashes as flow-5.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -39,16 +40,16 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition -14.4 ps at 8 endpoints (sign-off), -20.8 ps (flow); top -75.6 ps at 817 input-port endpoints (sign-off, `--only`), -61.4 ps (flow) | runs/signoff-3.rst; runs/flow-4.rst |
-| hold at SS and FF | 0 ps or more | partition +8.0 ps (sign-off); top met at every corner (sign-off, `--only`), -41.3 ps at FF with the stock tree (runs/signoff-top-1.rst) | same |
+| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off, whole run not ended), +0.22 ps (flow); top -48.5 ps at 577 north-input endpoints (sign-off, `--only`), -50.67 ps (flow) | runs/signoff-4.rst; runs/signoff-top-3.rst; runs/flow-5.rst |
+| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off, same run), +8.08 ps (flow); top +1.6 ps, met at every corner (sign-off, `--only`) | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
-| clock skew through the hierarchy | 120 ps at most | 104.9 ps at SS and 80.6 ps at FF across 172,958 registers; flat setup -86.5 ps and hold -25.7 ps (SS), all at the top's ports | `make check-flat` on flow-4 |
-| SLVT share | 28% at most | 12.88% of 821,142 instances of the routed layouts | `make check-slvt` on flow-4 |
+| clock skew through the hierarchy | 120 ps at most | 55.8 ps at SS and 47.9 ps at FF across 172,958 registers; flat setup -57.9 ps (SS) and hold -11.2 ps (FF), all at the top's ports but 12 endpoints at -3.4 ps into partition 7 | `make check-flat` on flow-5 |
+| SLVT share | 28% at most | 12.27% of 802,448 instances of the routed layouts | `make check-slvt` on flow-5 |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
-| idle power | 15% of full load at most | 5.1% (24.14 of 476.26 mW, standard cells at SS) on flow-4's netlists | `make check-power` in the clean-clone CI run at commit 1b72f43; runs/power-1.rst for the method |
-| partial-load power | 50% of full load at most | 44.3% (210.75 mW) | same |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, same run |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition passes (ir check); top 0.95% on VDD and 1.14% on VSS from the bump sites, at 599.7 mW | runs/signoff-3.rst, runs/flow-4.rst |
+| idle power | 15% of full load at most | 5.1% (24.64 of 482.17 mW, standard cells at SS) on flow-5's netlists | `make check-power` on flow-5; runs/power-1.rst for the method |
+| partial-load power | 50% of full load at most | 43.8% (211.30 mW) | same |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable` on flow-5 |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition not yet judged on flow-5 (passed on flow-4, runs/signoff-3.rst); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run again on flow-5 | runs/signoff-4.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
@@ -57,24 +58,26 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 
 Closed: the specification with its review table, the reference model and its vectors,
 the whole RTL at full size (frozen), the testbench (nine runs, passing from zero, from
-random starts and from all ones), constraints for the three modes, synthesis, floorplan,
-power grid, scan insertion with every chain shifting on the final netlists of both
-levels (12 of 12 and 104 of 104), BIST through the TAP on the final netlists, clock trees
-at both levels with the top's trunk and taps, the partition's post-route ECO, routing and
-GDS at both levels, the partition's timing views, equivalence of both routed netlists
-with their RTL, a whole sign-off run at each level, the project's own checks (SLVT share,
-gated flops, unknown outputs after reset, scan shift, BIST, flat timing, idle and
-partial-load power, SRAM enables, proofs of unreachable mutants, layout integrity,
-equivalence and the flow's results, each seen to fail on a bad input), and CI (a
-clean-clone run at commit 1b72f43 passed in 79 minutes on a machine shared with two
-sign-off runs).
+random starts and from all ones), constraints for the three modes, synthesis, floorplan
+with a routing corridor through the partition's SRAM columns, power grid, scan insertion
+with every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104),
+BIST through the TAP on the final netlists, clock trees at both levels with the top's
+trunk and taps, the partition's post-route ECO with its port-register balancing, routing
+and GDS at both levels with no router violation, the partition's timing views,
+equivalence of both routed netlists with their RTL, the partition's slack, electrical
+and routing in sign-off on flow-5, the project's own
+checks on flow-5's netlists (SLVT share, gated flops, unknown outputs after reset, scan
+shift, BIST, flat timing, idle and partial-load power, SRAM enables, proofs of
+unreachable mutants, layout integrity, equivalence and the flow's results, each seen to
+fail on a bad input), and CI (the last clean-clone run, at commit 1b72f43, passed in 79
+minutes).
 
-Open, each listed with its figure in `signoff/pending`: the partition's setup and slew
-pins on the detoured nets, the top's input-port timing, three M5 shorts at partition
-pins, the top's deck markers (M6 pads, mended and not rerun; and M4 markers inside the
-kit's SRAM layouts, which only the top's deck reads, a tool row), and flat timing through
-both levels. The top's deck takes about two hours and was run once. Of six surviving
-mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
+Open, each listed with its figure in `signoff/pending`: the top's north inputs (-48.5 ps
+of setup with hold met, for the cause above; three layouts have missed), the top's deck
+markers (the deck's rerun on flow-5 was stopped before its end), the top's levels check
+(the partition's run on flow-5 has no verdict yet), and flat timing through both
+levels, which misses at the same ports. The top's last whole run is on flow-3's layout.
+Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes power only
 and has no test. The power runs start the netlists from random flop values, because from
 unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not, and the

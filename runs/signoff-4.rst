@@ -27,8 +27,12 @@ ended, and these checks had passed:
     PASS  rtl          7 of 7 items passed, 1671 s
     PASS  routing      5 of 5 items passed, 2797 s
 
-The deck, clocks, power, ir, mutants and the gate-level tests were still running, so the
-run has no verdict here.
+The deck, clocks, power, ir and the gate-level tests were still running, so the run has
+no verdict here. It cannot pass in any case: its mutants check stopped with an error
+(``OSError: [Errno 28] No space left on device`` in the mutant prover's file write, in
+OUT/mutants.traceback), because the build disk was full for about a minute at 06:46. A
+swap file made against the memory shortage below took the disk's last space, and was
+removed at once. A crash is no pass, so the partition needs another whole run.
 
 =====================  ======================  ======================
 item                   signoff-3 (flow-4)      this run (flow-5)

@@ -16,8 +16,9 @@ The partition alone is in `runs/shaping_partition_final.png`.
 names its run. A corridor through the partition's SRAM columns ended the detours that held
 its setup and slew. The partition's whole sign-off run on flow-5's GDS
 (runs/signoff-4.rst) had passed 18 checks, slack, electrical and routing among them, and
-was still running its deck, clocks, power, ir, mutants and gate-level tests when these
-records were written, so it has no verdict here. At the top, a sign-off run of slack,
+was still running its deck, clocks, power, ir and gate-level tests when these records
+were written. It cannot pass: its mutants check crashed while the build disk was full for
+a minute, so the partition needs another whole run. At the top, a sign-off run of slack,
 electrical, clocks, crossings and routing on flow-5 passes hold at every corner,
 electrical, crossings, clocks (the 1,428 port registers within 25.6 ps of their mean) and
 routing (no short left at the partitions' pins), but the north inputs miss setup by 48.5

@@ -285,14 +285,47 @@ give that figure.
      - 0 shorts
      - -
      - `signoff-top-3 <signoff-top-3.rst>`_
+   * - flow-5 trial
+     - both
+     - d42d845
+     - GDS (corridor only)
+     - partition +4.46, top -0.27
+     - partition 0
+     - +9.03, -26.59
+     - 7 (partition)
+     - 0, 21 (20 shorts)
+     - -
+     - `flow-5 <flow-5.rst>`_
+   * - signoff-top-3 trials
+     - top
+     - d42d845 and a761f06 layouts
+     - sign-off, ``--only`` slack (and clocks)
+     - -1.3, then -38.2
+     - -
+     - -32.1, then -6.1
+     - 0
+     - -
+     - -
+     - `flow-5 <flow-5.rst>`_
+   * - signoff-4 (first two tries)
+     - partition
+     - a761f06 and cf58cd5 (layout of flow-5)
+     - whole sign-off, stopped by hand (stale pending rows), then ended by the OOM killer
+     - met
+     - 0
+     - met
+     - 0
+     - -
+     - -
+     - `signoff-4 <signoff-4.rst>`_
    * - signoff-4
      - partition
      - aee506b (layout of flow-5)
-     - whole sign-off, not ended when recorded
+     - whole sign-off; deck, timing audit, mutants, power and ir ended in errors (full disk, build time-out)
      - met
      - 0
      - met
      - 0
-     - 0
+     - error
      - -
      - `signoff-4 <signoff-4.rst>`_

@@ -1,5 +1,5 @@
 Flow-5: corridor through the SRAM columns, deeper partition pins, hold first at the top
-====================================================================================
+=======================================================================================
 
 Both levels were rebuilt from the floorplan with the scripts of commit aee506b (RTL of the
 freeze), the partition at eight cores (8 min 13 s to GDS) and the top at six (7 min 40 s).
@@ -44,6 +44,18 @@ top setup                -61.4 ps              -50.67 ps, TNS -9,405
 top hold                 +0.04 ps              +9.98 ps
 top router DRC           3 shorts on M5        0
 =======================  ====================  ====================
+
+The runs between flow-4 and flow-5, each from the floorplan at eight cores (the last top at
+six), and the top's sign-off on each (``--only``, func/SS setup and FF hold):
+
+========================================  ===============  =========================  =======================
+scripts                                   partition flow   top flow                   top sign-off
+========================================  ===============  =========================  =======================
+flow-4 (5b70e1b)                          -20.8, TNS -115  -61.4 / +0.04, 3 shorts    -75.6 / met
+corridor only (d42d845)                   +4.46, TNS 0     -0.27 / -26.59, 20 shorts  -1.3 / -32.1 (610 ends)
+pins, port balance, hold first (a761f06)  +0.22, TNS 0     -39.35 / +0.19, 0          -38.2 / -6.1 (55 ends)
+hold margin (aee506b)                     same layout      -50.67 / +9.98, 0          -48.5 / +1.6
+========================================  ===============  =========================  =======================
 
 The flow's numbers come from each level's 6_finish report (one extraction for both
 corners); sign-off's own runs of these layouts are in `signoff-4 <signoff-4.rst>`_.

@@ -15,10 +15,11 @@ The partition alone is in `runs/shaping_partition_final.png`.
 (scripts of commit aee506b, runs/flow-5.rst) unless a row says otherwise, and each row
 names its run. A corridor through the partition's SRAM columns ended the detours that held
 its setup and slew. The partition's whole sign-off run on flow-5's GDS
-(runs/signoff-4.rst) had passed 18 checks, slack, electrical and routing among them, and
-was still running its deck, clocks, power, ir and gate-level tests when these records
-were written. It cannot pass: its mutants check crashed while the build disk was full for
-a minute, so the partition needs another whole run. At the top, a sign-off run of slack,
+(runs/signoff-4.rst) passed 18 checks, slack, electrical, routing, lvs and equiv among
+them, but cannot pass: its deck, timing audit (sdc, exceptions, constrained, clocks) and
+mutant prover stopped with errors while the build disk was full for a minute, its power
+and ir with a build time-out, and its gate-level BIST tests were still running at the
+stop. The partition needs another whole run. At the top, a sign-off run of slack,
 electrical, clocks, crossings and routing on flow-5 passes hold at every corner,
 electrical, crossings, clocks (the 1,428 port registers within 25.6 ps of their mean) and
 routing (no short left at the partitions' pins), but the north inputs miss setup by 48.5
@@ -41,8 +42,8 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off, whole run not ended), +0.22 ps (flow); top -48.5 ps at 577 north-input endpoints (sign-off, `--only`), -50.67 ps (flow) | runs/signoff-4.rst; runs/signoff-top-3.rst; runs/flow-5.rst |
-| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off, same run), +8.08 ps (flow); top +1.6 ps, met at every corner (sign-off, `--only`) | same |
+| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top -48.5 ps at 577 north-input endpoints (sign-off, `--only`), -50.67 ps (flow) | runs/signoff-4.rst; runs/signoff-top-3.rst; runs/flow-5.rst |
+| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +1.6 ps, met at every corner (sign-off, `--only`) | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
 | clock skew through the hierarchy | 120 ps at most | 55.8 ps at SS and 47.9 ps at FF across 172,958 registers; flat setup -57.9 ps (SS) and hold -11.2 ps (FF), all at the top's ports but 12 endpoints at -3.4 ps into partition 7 | `make check-flat` on flow-5 |
 | SLVT share | 28% at most | 12.27% of 802,448 instances of the routed layouts | `make check-slvt` on flow-5 |
@@ -50,7 +51,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | idle power | 15% of full load at most | 5.1% (24.64 of 482.17 mW, standard cells at SS) on flow-5's netlists | `make check-power` on flow-5; runs/power-1.rst for the method |
 | partial-load power | 50% of full load at most | 43.8% (211.30 mW) | same |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable` on flow-5 |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition not yet judged on flow-5 (passed on flow-4, runs/signoff-3.rst); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run again on flow-5 | runs/signoff-4.rst, runs/flow-4.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition not judged on flow-5 (build time-out), passed on flow-4 (runs/signoff-3.rst); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run again on flow-5 | runs/signoff-4.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
@@ -73,16 +74,18 @@ unreachable mutants, layout integrity, equivalence and the flow's results, each 
 fail on a bad input), and CI (the last clean-clone run, at commit 1b72f43, passed in 79
 minutes).
 
-Open, each listed with its figure in `signoff/pending`: the top's north inputs (-48.5 ps
-of setup with hold met, for the cause above; three layouts have missed), the top's deck
-markers (the deck's rerun on flow-5 was stopped before its end), the top's levels check
-(the partition's run on flow-5 has no verdict yet), and flat timing through both
-levels, which misses at the same ports. The top's last whole run is on flow-3's layout.
-Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
-runs/function-checks.rst). The sixth, an engine clock gate held open, changes power only
-and has no test. The power runs start the netlists from random flop values, because from
-unknown ones the netlist's TX amplitudes stay unknown while the RTL's do not, and the
-cause is not yet found (runs/power-1.rst).
+Open, each listed with its figure in `signoff/pending`: the partition's whole run on
+flow-5 (its clocks, drc, power, ir and gate-level checks were not judged, for the errors
+above, so the port-register skew on the new layout is unconfirmed by sign-off), the top's
+north inputs (-48.5 ps of setup with hold met, for the cause above; three layouts have
+missed), the top's deck markers (the deck's rerun on flow-5 was stopped before its end),
+the top's levels check, which waits on a passing partition run, and flat timing through
+both levels, which misses at the same ports. The top's power and IR were not run again on
+flow-5. The top's last whole run is on flow-3's layout. Of six surviving mutants, five are
+proved unreachable (`tests/units/mutants/run.sh`, runs/function-checks.rst). The sixth, an
+engine clock gate held open, changes power only and has no test. The power runs start the
+netlists from random flop values, because from unknown ones the netlist's TX amplitudes
+stay unknown while the RTL's do not, and the cause is not yet found (runs/power-1.rst).
 
 ## Building and testing
 

@@ -71,3 +71,9 @@ min = 127.66
 [[goal]]
 figure = "bench_rx_amplitudes_per_cycle"
 min = 127.66
+
+# Outline at RTL freeze: 1,827.36 x 182.52 um, eight partitions in one row with their channels and
+# the north and south strips.
+[[goal]]
+figure = "die_area_um2"
+max = 333530

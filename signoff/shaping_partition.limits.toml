@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 39,000 placed instances; this is the ceiling, twice the estimate.
+# Planned cells. The requirement's estimate is about 39,000 a partition. The first synthesis at five
+# engines, which the rate needs, gave 88,309, within the size check's 1.5 times this figure.
 cells = 78000
 
 [limits]
@@ -25,3 +26,8 @@ name = "core_clk"
 modes = ["func", "bist"]
 period_ns = 0.709
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: 218.16 x 142.56 um, from the first synthesis at 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 31101

@@ -101,6 +101,10 @@ the project's own checks, each of which is also run once on a bad input. `make s
 takes both levels to GDS and runs the whole sign-off command at each level and the own
 checks. It runs outside CI.
 
+Every result goes to `build/`, which the repository does not hold. A new checkout can
+link it by hand to a larger disk (`ln -s /some/cache build`); `.ci/run` makes it a
+plain folder when it is missing or when the link points nowhere.
+
 The project needs the machine's `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, Yosys, KLayout
 and Python 3. Synthesis, place and route, the four-state simulator and the equivalence

@@ -1,5 +1,10 @@
 include = "signoff/shaping_partition.limits.toml"
 design = "designs/shaping_partition.json"
+# The whole run builds three gate-level simulations of the top bench with eight copies of the
+# routed partition side by side (the synthesised and the final netlist, and the activity run), of
+# about 9.5 GB each; the activity build did not end within the default 60 minutes beside the
+# other two (runs/signoff-4.rst). Twice the time-outs.
+patience = 2
 
 [vars]
 layout = "build/flow/shaping_partition/results/asap7/shaping_partition/base"

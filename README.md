@@ -99,7 +99,10 @@ GDS at both levels, the early sign-off run on each level's placed layout, the fl
 and scan check, a check of each level's last flow report against `signoff/pending`, and
 the project's own checks, each of which is also run once on a bad input. `make signoff`
 takes both levels to GDS and runs the whole sign-off command at each level and the own
-checks. It runs outside CI.
+checks. It runs outside CI. After the top's run it also checks that every deck marker of
+M4.W.3 and M4.S.2 lies inside one of the kit's SRAM outlines (`make check-drc-sram`),
+because the deck checks the SRAMs at the top, while the partition's own run takes them
+as black boxes.
 
 Every result goes to `build/`, which the repository does not hold. A new checkout can
 link it by hand to a larger disk (`ln -s /some/cache build`); `.ci/run` makes it a

@@ -327,7 +327,7 @@ CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
 .PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable drc-sram,check-$(check)-bad) \
-  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed check-drc-sram
+  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed check-drc-sram case-unknown-select
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
 checks:
@@ -381,6 +381,20 @@ check-known:
 check-known-bad:
 	$(MAKE) --no-print-directory check-known KNOWN_WORK=$(CHECKS)/known-bad \
 	  KNOWN_FILES="rtl/kpalime_pkg.sv $(CHECK_CASES)/unknown_ready_top.sv"
+
+# The root search's address select from an unknown word register, in RTL and in the kit's cells. It
+# passes while the cells lose the address that the RTL keeps, which is why the power runs hold one
+# bit of that register.
+UNKNOWN_SELECT_WORK := $(CHECKS)/unknown-select
+UNKNOWN_SELECT_FILES := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v) \
+  $(addprefix tests/cases/unknowns/,address_select.sv address_select_gates.v address_select_tb.sv)
+case-unknown-select:
+	mkdir -p $(UNKNOWN_SELECT_WORK)
+	printf '%s\n' $(UNKNOWN_SELECT_FILES) > $(UNKNOWN_SELECT_WORK)/files.f
+	$(call simulate,$(UNKNOWN_SELECT_WORK)/files.f,address_select_tb,$(UNKNOWN_SELECT_WORK)/run.log,$(NETLIST_SIM_OPTIONS))
+	@grep -v "^ *Time:" $(UNKNOWN_SELECT_WORK)/run.log
+	@grep -q "^UNKNOWN SELECT SHOWN" $(UNKNOWN_SELECT_WORK)/run.log
 
 # scan shift through every chain of the partition's latest layout
 SCAN_NETLIST ?= $(CHECKS)/layout/$(PARTITION).v

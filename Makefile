@@ -562,7 +562,11 @@ check-flat-bad:
 # runs on the final netlists of both levels (the flat check's netlists and parasitics). Each load's
 # window comes from the same testbench run on the RTL, which prints it, and the netlist run must open
 # it in the same cycle. The partial-load run enables POWER_PARTIAL_ENGINES of every partition.
+# The netlist runs start every flop and SRAM word unknown and take the testbench's reset. Only bit 48
+# of each root search word is held at one until its first load, by POWER_HOLD_TOP, because the gates
+# cannot resolve the address select that reads it between blocks while the RTL can.
 POWER := $(BUILD)/power
+POWER_HOLD_TOP := root_word_hold
 POWER_WINDOWS := workload partial idle
 POWER_PARTIAL_ENGINES := 0 1
 POWER_CORNER := SS
@@ -590,11 +594,13 @@ $(POWER)/rtl/%.log: $(POWER)/rtl/files.f
 $(POWER)/netlist/inputs.sha: $(filter $(FLAT)/%,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)) FORCE | $(BUILD)
 	$(call stamp,$@,$(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_SPEF) \
 	  $(POWER_SRAM_MODELS) rtl/kpalime_pkg.sv $(BENCH_FILES) $(wildcard tests/cases/*.hex) checks/power_window.py \
-	  checks/pin_activity.py checks/saif.py checks/power_report.tcl checks/flat_design.tcl,$(POWER_SIM_SETTINGS))
+	  checks/pin_activity.py checks/saif.py checks/power_report.tcl checks/flat_design.tcl checks/power_netlist.py,\
+	  $(POWER_SIM_SETTINGS))
 
 $(POWER)/netlist/files.f: $(POWER)/netlist/inputs.sha
 	$(PYTHON) checks/power_netlist.py --top $(POWER_TOP_NETLIST) --partition $(POWER_PARTITION_NETLIST) \
-	  --package rtl/kpalime_pkg.sv --sram-models $(POWER_SRAM_MODELS) --bench $(BENCH_FILES) --out $(@D)
+	  --package rtl/kpalime_pkg.sv --sram-models $(POWER_SRAM_MODELS) --bench $(BENCH_FILES) --out $(@D) \
+	  --bench-top $(BENCH_TOP) --hold-module $(POWER_HOLD_TOP)
 
 $(POWER)/%/activity.saif: $(POWER)/netlist/files.f $(POWER)/rtl/%.log
 	rm -f $@

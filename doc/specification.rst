@@ -234,14 +234,16 @@ count (sequential, combinational and clock). The SRAM macros are left out, since
 power is the estimate given under Static IR drop. The simulation has no delays, so
 glitch power is left out of every load.
 
-The netlist runs start every flop at a random value (seed 1) and every SRAM word at
-zero, rather than unknown. From an unknown start the netlist's TX amplitudes are unknown
-from the first result on, although the RTL run from the same start passes. This holds
-for unknown flops with zeroed SRAM words and for random flops with unknown SRAM words,
-and it is not yet settled whether the netlist uses a stale SRAM word in a cycle that the
-RTL ignores or the gates are only pessimistic. A two-state start serves for activity,
-because the windows open some 2,500 cycles after reset and the netlist runs pass every
-check of the testbench up to the window's end.
+The netlist runs start every flop and every SRAM word unknown and take the testbench's
+reset, as the RTL runs do. One register needs help there. Between blocks the root search
+picks its next SRAM address from two candidates that are both word 8, by comparing the
+index with its word register, which has no reset. The RTL keeps that address known while
+the word is unknown, but the gates do not. The first read of a block then returns an
+unknown word, the search loads it, and the engine's TX amplitudes stay unknown from then
+on. The runs therefore hold bit 48 of each engine's word at one, a word that no index
+passes, until the engine's first block loads it. In the circuit the address is word 8
+whatever the word holds, so the hold changes no result, and the word does not toggle
+until that load either way.
 
 SRAM enables are counted in the same windows from each macro's pins: the cycles with
 ``ce_in`` high and the rising edges at ``clk``. ``make check-power`` and

@@ -68,13 +68,13 @@ define layout_integrity
 	done
 endef
 
-# The netlist runs of the power check start every flop at a random value and the SRAM models' words
-# at zero, because from unknown flops or unknown SRAM words the netlist's TX amplitudes stay unknown.
-POWER_START_OPTIONS := -initreg random:1 --x-initial 0
+# The netlist runs of the power check give no start option, so every flop and SRAM word starts
+# unknown. The hold module is a second top beside the testbench.
+POWER_START_OPTIONS = --top $(POWER_HOLD_TOP)
 
 # settings that the power runs' stamps record
 RTL_SIM_SETTINGS := $(POPPY)
-POWER_SIM_SETTINGS := $(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS)
+POWER_SIM_SETTINGS = $(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS)
 
 # power_activity(files list, plusargs, window start ps, window end ps, activity, log, status): a netlist run of
 # the testbench that records the activity from the window's start and stops at its end. Stopping there

@@ -329,3 +329,14 @@ give that figure.
      - error
      - -
      - `signoff-4 <signoff-4.rst>`_
+   * - unknowns-1
+     - both
+     - aee506b (netlists of flow-5)
+     - four-state runs from an unknown start; power runs changed to start from it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `unknowns-1 <unknowns-1.rst>`_

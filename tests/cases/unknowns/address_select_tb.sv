@@ -4,22 +4,22 @@
 // register has never been written, and the gates' is not. It passes when exactly that is seen.
 module address_select_tb;
 
-  logic clk = 1'b0;
-  logic load = 1'b0;
-  logic data = 1'b0;
-  logic even = 1'b0;
-  logic candidate_passed = 1'b1;
-  logic candidate_failed = 1'b1;
-  logic other = 1'b0;
   logic rtl_address;
   logic gate_address;
   int faults = 0;
 
-  address_select u_rtl (.clk, .load, .data, .even, .candidate_passed, .candidate_failed, .other,
-    .address(rtl_address));
+  // word load and matcher cycle
+  logic clk = 1'b0;
+  logic load = 1'b0;
+  logic data = 1'b0;
+  logic even = 1'b0;
 
-  address_select_gates u_gates (.clk, .load, .data, .even, .candidate_passed, .candidate_failed, .other,
-    .address(gate_address));
+  // both candidates at 1, as between blocks
+  address_select u_rtl (.clk, .load, .data, .even, .candidate_passed(1'b1), .candidate_failed(1'b1),
+    .other(1'b0), .address(rtl_address));
+
+  address_select_gates u_gates (.clk, .load, .data, .even, .candidate_passed(1'b1), .candidate_failed(1'b1),
+    .other(1'b0), .address(gate_address));
 
   always #0.5 clk = !clk;
 

@@ -30,7 +30,7 @@ endef
 # flat_timing(settings, log): one corner of the flat timing check. Its facts file, which
 # checks/flat_timing.py judges, shows whether the session ran to its end.
 define flat_timing
-	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(2) 2>&1 || true
+	$(1) $(FLAT_SESSION_LOCK) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(2) 2>&1 || true
 endef
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through a link and inputs in its
@@ -81,7 +81,7 @@ POWER_SIM_SETTINGS = $(POPPY) $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS)
 # exits 1, so checks/power_window.py judges the run from its log and status instead of the exit code.
 define power_activity
 	rm -f $(5) $(7)
-	$(POPPY) sim -f $(1) --top $(BENCH_TOP) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	$(NETLIST_SIM_LOCK) $(POPPY) sim -f $(1) --top $(BENCH_TOP) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	  $(NETLIST_SIM_OPTIONS) $(POWER_START_OPTIONS) $(2) --activity $(5) --activity-scope $(BENCH_TOP).dut \
 	  --activity-from $(3) -timeout $(4) --status $(7) --status-ended > $(6) 2>&1 || true
 endef
@@ -89,5 +89,5 @@ endef
 # power_report(settings, log): one window's power of both levels' routed netlists. Its facts file, which
 # checks/power_ratio.py judges, shows whether the session ran to its end.
 define power_report
-	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power_report.tcl > $(2) 2>&1 || true
+	$(1) $(FLAT_SESSION_LOCK) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/power_report.tcl > $(2) 2>&1 || true
 endef

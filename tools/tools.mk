@@ -43,7 +43,8 @@ endef
 
 # the stock flow, with laypnr as its OpenROAD
 FLOW_SETTINGS := OPENROAD_EXE=$(shell command -v $(LAYPNR)) TMPDIR=/tmp
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+# The flow's own make runs its steps one at a time under make -j too, as it always has.
+FLOW_MAKE = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
 
 # every tool that the flow names above must be on the path
 .PHONY: tools-present

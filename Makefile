@@ -198,16 +198,19 @@ $(FLOW_WORK)/$(PARTITION)/stamps/views.done: $(FLOW_WORK)/$(PARTITION)/stamps/vi
 placed_def = $(call flow_results,$(1))/3_place.def
 early_input = $(if $(wildcard $(FLOW_WORK)/$(1)/stamps/place.done),$(call placed_def,$(1)),$(BUILD)/synth/$(1)/$(1).v)
 
-# sign-off runs of our own, never a whole one
-signoff-checks: | $(BUILD)
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$$level || exit 1; \
-	done
+# Sign-off runs of our own, never a whole one. Each level is a target of its own, so make -j runs
+# the two side by side. SIGNOFF_CORES_LEVEL gives a level its own share of the cores.
+signoff_cores = $(or $(SIGNOFF_CORES_$(1)),$(FLOW_CORES))
+signoff-checks: $(foreach level,$(LEVELS),signoff-checks-$(level))
+signoff-checks-%: FORCE | $(BUILD)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(call signoff_cores,$*) \
+	  --out $(BUILD)/signoff-check/$*
 
+EARLY_CORES ?= $(FLOW_CORES)
 early: $(foreach level,$(LEVELS),early-$(level))
 early-%: FORCE
 	$(if $(wildcard $(FLOW_WORK)/$*/stamps/place.done),,$(MAKE) --no-print-directory $(BUILD)/synth/$*/$*.v)
-	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) -j $(FLOW_CORES) --out $(BUILD)/signoff-check/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) -j $(EARLY_CORES) --out $(BUILD)/signoff-check/$*.early
 
 # The whole sign-off: both levels from the sources to GDS, the partition's views before the top,
 # the sign-off command at each level, the partition first, the top's SRAM markers and the project's
@@ -233,35 +236,78 @@ CI_REACH_$(PARTITION) ?= finish
 CI_REACH_$(TOP) ?= finish
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
 
+# The parts of CI run side by side under make -j, on the machine's 15 cores and 47 GB. The layout
+# chain (partition flow, its views, the top's synthesis, the top's flow, then the checks of both
+# layouts) is the longest, and the flows keep FLOW_CORES. The sign-off command's RTL checks and the
+# early runs go beside it at a lower priority, so that the flows keep their cores. Each level's
+# early run starts once that level is placed. Make keeps going past a failed part, and CI fails
+# when any part fails.
+CI_JOBS ?= 12
+CI_SETTINGS ?= SIGNOFF_CORES_$(PARTITION)=3 SIGNOFF_CORES_$(TOP)=5 EARLY_CORES=4 CHECK_THREADS=4
+CI_NICE ?= nice -n 10
+CI_PARTS := model-test ci-signoff-$(PARTITION) ci-signoff-$(TOP) ci-early-$(PARTITION) ci-early-$(TOP) \
+  ci-floorplan ci-flow-results ci-checks
+
 ci: | $(BUILD)
 	$(MAKE) --no-print-directory tools-present
-	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory signoff-checks
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory flow-reach-$(PARTITION)
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse $(CI_PARTS) $(CI_SETTINGS)
+
+$(foreach level,$(LEVELS),ci-signoff-$(level)): ci-signoff-%: | $(BUILD)
+	$(CI_NICE) $(MAKE) --no-print-directory signoff-checks-$*
+
+# The top's first synthesis, with the partition as the views of the last partition flow or as a
+# black box, goes beside the partition's flow. The SRAM views come first, since both read them.
+ci-synth-partition ci-synth-top: ci-synth-%: sram-libs
+	$(MAKE) --no-print-directory synth-$*
+
+# Each level is placed first, so that its early run can start, and then taken on from there. A
+# level that stopped before placement is not tried again.
+ci-placed-$(PARTITION): ci-synth-partition
+	$(MAKE) --no-print-directory flow-reach-$(PARTITION) FLOW_REACH_LAST=place
+
+ci-routed-$(PARTITION): ci-placed-$(PARTITION) ci-synth-top
+	[[ $$(cat $(FLOW_WORK)/$(PARTITION)/stamps/reached) != place ]] || $(MAKE) --no-print-directory flow-reach-$(PARTITION)
 	reached=$$(cat $(FLOW_WORK)/$(PARTITION)/stamps/reached); \
 	if [[ $$reached != synth && $$reached != floorplan ]]; then \
 	  $(MAKE) --no-print-directory views-partition VIEW_STAGE=$$reached && $(MAKE) --no-print-directory synth-top; \
 	fi
-	$(MAKE) --no-print-directory flow-reach-$(TOP)
-	$(MAKE) --no-print-directory early
-	$(PYTHON) $(FLOORPLAN_CHECK)
-	$(MAKE) --no-print-directory flow-results
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-bad
 
+ci-placed-$(TOP): ci-routed-$(PARTITION)
+	$(MAKE) --no-print-directory flow-reach-$(TOP) FLOW_REACH_LAST=place
+
+ci-routed-$(TOP): ci-placed-$(TOP)
+	[[ $$(cat $(FLOW_WORK)/$(TOP)/stamps/reached) != place ]] || $(MAKE) --no-print-directory flow-reach-$(TOP)
+
+$(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: ci-placed-%
+	$(CI_NICE) $(MAKE) --no-print-directory early-$*
+
+ci-floorplan: ci-placed-$(TOP)
+	$(PYTHON) $(FLOORPLAN_CHECK)
+
+ci-flow-results: ci-routed-$(PARTITION) ci-routed-$(TOP)
+	$(MAKE) --no-print-directory flow-results
+
+ci-checks: ci-routed-$(PARTITION) ci-routed-$(TOP)
+	$(MAKE) --no-print-directory checks-all
+
+.PHONY: $(CI_PARTS) ci-synth-partition ci-synth-top $(foreach level,$(LEVELS),ci-placed-$(level) ci-routed-$(level))
+
+# flow-reach-LEVEL runs the stages up to FLOW_REACH_LAST and stops at the first that fails. It
+# passes when it reached FLOW_REACH_LAST or the level's CI_REACH.
+FLOW_REACH_LAST ?= finish
 flow-reach-%: FORCE
 	@mkdir -p $(FLOW_WORK)/$*/stamps; \
 	reached=synth; \
 	for stage in $(FLOW_STAGES); do \
 	  $(MAKE) --no-print-directory $(FLOW_WORK)/$*/stamps/$$stage.done || break; \
 	  reached=$$stage; \
+	  [[ $$stage != $(FLOW_REACH_LAST) ]] || break; \
 	done; \
 	echo $$reached > $(FLOW_WORK)/$*/stamps/reached; \
-	echo "$*: the flow reached $$reached, and must reach $(CI_REACH_$*)"; \
+	echo "$*: the flow reached $$reached of the stages up to $(FLOW_REACH_LAST), and must reach $(CI_REACH_$*)"; \
 	order=" synth $(FLOW_STAGES) "; \
 	later=" $${order#* $(CI_REACH_$*) } "; \
-	[[ $$reached == $(CI_REACH_$*) || "$$later" == *" $$reached "* ]]
+	[[ $$reached == $(CI_REACH_$*) || $$reached == $(FLOW_REACH_LAST) || "$$later" == *" $$reached "* ]]
 
 # Negative slack or a router violation in a level's last flow report fails unless signoff/pending
 # lists it (LEVEL:slack, LEVEL:routing), and so do, in the finished layout, a constraint of any mode
@@ -326,25 +372,73 @@ CHECK_BOXES_$(TOP) := $(PARTITION)
 CHECK_CLOCKS_$(PARTITION) := core_clk
 CHECK_CLOCKS_$(TOP) := core_clk tck
 
-.PHONY: checks checks-bad $(OWN_CHECKS) $(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable drc-sram,check-$(check)-bad) \
-  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed check-drc-sram case-unknown-select
+# Each check and each bad-input run is a target of its own (own-CHECK, bad-CHECK), so make -j runs
+# them side by side. Their shared inputs (the layouts' netlists and parasitics, the SRAM views) are
+# written once beforehand, and CHECK_INPUTS_MADE then keeps the runs from writing them again. Each
+# run leaves its verdict in VERDICTS, and the summary fails on any verdict that is not a pass and on
+# a run that left none.
+VERDICTS := $(CHECKS)/verdicts
+BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable drc-sram
+OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
+BAD_RUNS := $(addprefix bad-,$(BAD_CHECKS))
+CHECK_INPUTS = $(SRAM_LIBS) $(foreach level,$(LEVELS),$(CHECKS)/layout/$(level).v $(CHECKS)/final/$(level).v $(FLAT)/$(level).v)
+check_input_force = $(if $(CHECK_INPUTS_MADE),,FORCE)
+
+# One netlist simulation at a time, and one session that loads both levels' routed netlists with
+# their parasitics, whatever runs beside them. Each takes several GB (6.5 GB was seen for one netlist
+# run of the whole design).
+NETLIST_SIM_LOCK = flock $(abspath $(BUILD))/netlist-sim.lock
+FLAT_SESSION_LOCK = flock $(abspath $(BUILD))/flat-session.lock
+check-inputs: $$(CHECK_INPUTS)
+
+# run_checks(runs)
+define run_checks
+	@mkdir -p $(VERDICTS) && rm -f $(addprefix $(VERDICTS)/,$(1))
+	-+$(MAKE) --no-print-directory -k check-inputs
+	-+$(MAKE) --no-print-directory -k --output-sync=recurse $(1) CHECK_INPUTS_MADE=1
+	@passed=0; failed=0; \
+	for run in $(1); do \
+	  verdict=$$(cat $(VERDICTS)/$$run 2> /dev/null); \
+	  case "$$verdict" in \
+	    "pass "* | "listed miss "* | "caught "*) passed=$$((passed + 1));; \
+	    *) failed=$$((failed + 1)); echo "$$run: $${verdict:-no verdict}";; \
+	  esac; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
+endef
 
 # A check that fails passes here only while signoff/pending lists it under its own name.
 checks:
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    echo "pass $$check"; \
-	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
-	    echo "listed miss $$check: $$(grep "^$$check[[:space:]]" signoff/pending | head -n 1)"; \
-	  else \
-	    status=1; echo "FAIL $$check"; \
-	  fi; \
-	done; \
-	exit $$status
+	$(call run_checks,$(OWN_RUNS))
+
+checks-all:
+	$(call run_checks,$(OWN_RUNS) $(BAD_RUNS))
+
+$(OWN_RUNS): own-%: FORCE
+	@mkdir -p $(VERDICTS)
+	@if $(MAKE) --no-print-directory $*; then \
+	  verdict="pass $*"; \
+	elif grep -q "^$*[[:space:]]" signoff/pending; then \
+	  verdict="listed miss $*: $$(grep "^$*[[:space:]]" signoff/pending | head -n 1)"; \
+	else \
+	  verdict="FAIL $*"; \
+	fi; \
+	echo "$$verdict" | tee $(VERDICTS)/own-$*
+
+# Runs that make the same power files go one after the other.
+own-check-sram-enable: own-check-power
+bad-sram-enable: bad-power
+ifneq ($(filter own-check-sram-enable,$(MAKECMDGOALS)),)
+bad-power: own-check-sram-enable
+endif
+
+.PHONY: checks checks-bad checks-all check-inputs $(OWN_CHECKS) $(OWN_RUNS) $(BAD_RUNS) $(foreach check,$(BAD_CHECKS),check-$(check)-bad) \
+  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed check-drc-sram case-unknown-select
 
 # gate-level netlist of a level's latest layout database
-$(CHECKS)/layout/%.v: FORCE
+$(CHECKS)/layout/%.v: $(check_input_force)
+	rm -f $@
 	$(call layout_netlist,$(call latest_database,$*),$@)
 
 # Surviving mutants of the partition's and the top's draws, proved unreachable on their units.
@@ -401,7 +495,7 @@ SCAN_NETLIST ?= $(CHECKS)/layout/$(PARTITION).v
 SCAN_WORK ?= $(CHECKS)/scan
 check-scan: $(SCAN_NETLIST)
 	$(PYTHON) checks/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_WORK) --sram-models $(filter rtl/sim/fakeram%,$(SIM_MODELS))
-	cd $(SCAN_WORK) && $(call simulate,files.f,scan_tb,sim.log,$(NETLIST_SIM_OPTIONS))
+	cd $(SCAN_WORK) && $(NETLIST_SIM_LOCK) $(call simulate,files.f,scan_tb,sim.log,$(NETLIST_SIM_OPTIONS))
 	@grep -E "flops,|chains shift|SCAN PASS" $(SCAN_WORK)/sim.log
 	@[[ "$$(tail -n 1 $(SCAN_WORK)/sim.log)" == "SCAN PASS" ]]
 
@@ -412,7 +506,8 @@ check-scan-bad:
 # kept elsewhere is named by FINAL_DATABASE_LEVEL.
 FINAL_DATABASE_$(PARTITION) ?= $(call latest_database,$(PARTITION))
 FINAL_DATABASE_$(TOP) ?= $(call latest_database,$(TOP))
-$(CHECKS)/final/%.v: FORCE
+$(CHECKS)/final/%.v: $(check_input_force)
+	rm -f $@
 	$(call layout_netlist,$(FINAL_DATABASE_$*),$@)
 
 # Scan shift through every chain of the top with the partition's netlist in every partition: the
@@ -425,7 +520,7 @@ SCAN_TOP_WORK ?= $(CHECKS)/scan-top
 check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_PARTITION)
 	$(PYTHON) checks/scan_top.py $(SCAN_TOP_NETLIST) --partition $(SCAN_TOP_PARTITION) --out $(SCAN_TOP_WORK) \
 	  $(SCAN_TOP_PLAN) --sram-models $(filter rtl/sim/fakeram%,$(SIM_MODELS))
-	cd $(SCAN_TOP_WORK) && $(call simulate,files.f,scan_top_tb,sim.log,$(NETLIST_SIM_OPTIONS))
+	cd $(SCAN_TOP_WORK) && $(NETLIST_SIM_LOCK) $(call simulate,files.f,scan_top_tb,sim.log,$(NETLIST_SIM_OPTIONS))
 	$(PYTHON) checks/scan_top.py --out $(SCAN_TOP_WORK) --verdict
 
 check-scan-top-bad:
@@ -444,7 +539,7 @@ BIST_WORK ?= $(CHECKS)/bist
 check-bist: $(BIST_NETLIST) $(BIST_PARTITION)
 	$(PYTHON) checks/bist_netlist.py $(BIST_NETLIST) --partition $(BIST_PARTITION) --out $(BIST_WORK) \
 	  --package rtl/kpalime_pkg.sv --sram-models $(BIST_SRAM_MODELS)
-	cd $(BIST_WORK) && $(call simulate,files.f,bist_netlist_tb,sim.log,$(NETLIST_SIM_OPTIONS) +cycles=$(BIST_CYCLES))
+	cd $(BIST_WORK) && $(NETLIST_SIM_LOCK) $(call simulate,files.f,bist_netlist_tb,sim.log,$(NETLIST_SIM_OPTIONS) +cycles=$(BIST_CYCLES))
 	@grep -E "^BIST|SRAMs watched" $(BIST_WORK)/sim.log
 	@[[ "$$(tail -n 1 $(BIST_WORK)/sim.log)" == "BIST PASS" ]]
 
@@ -531,12 +626,14 @@ flat_settings = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(call flat_libraries,$(2
   FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK=core_clk \
   FLAT_TYPICAL_ONLY='$(SRAMS)' FLAT_LISTED_PATHS=5 SIGNOFF_MODE=$(FLAT_MODE)
 
-$(FLAT)/$(PARTITION).v: FORCE
+$(FLAT)/$(PARTITION).v: $(check_input_force)
+	rm -f $@ $(FLAT)/$(PARTITION).spef
 	@test -f $(FLAT_PARTITION_DATABASE) || { echo "$(FLAT_PARTITION_DATABASE) is missing: the partition has no routed layout"; exit 1; }
 	@mkdir -p $(@D)
 	$(call flat_inputs,FLAT_DATABASE=$(FLAT_PARTITION_DATABASE) FLAT_NETLIST=$@ FLAT_SPEF=$(FLAT)/$(PARTITION).spef FLAT_RULES=$(FLAT_RULES),$@.log)
 
-$(FLAT)/$(TOP).v: FORCE
+$(FLAT)/$(TOP).v: $(check_input_force)
+	rm -f $@ $(FLAT)/$(TOP).spef
 	@test -f $(FLAT_TOP_DATABASE) || { echo "$(FLAT_TOP_DATABASE) is missing: the top has no routed layout"; exit 1; }
 	@mkdir -p $(@D)
 	$(call flat_inputs,FLAT_DATABASE=$(FLAT_TOP_DATABASE) FLAT_NETLIST=$@ FLAT_SPEF=$(FLAT)/$(TOP).spef FLAT_RULES=$(FLAT_RULES),$@.log)
@@ -690,16 +787,16 @@ BAD_EXPECT_power := FAIL power: partial power
 BAD_EXPECT_sram-enable := first: idle: partition 0 engine 0
 BAD_EXPECT_drc-sram := M4.W.3 marker (40.0, 15.0) to (40.0, 15.072) lies outside every SRAM outline
 checks-bad:
-	@mkdir -p $(CHECKS)
-	@caught=0; missed=0; \
-	$(foreach check,slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable drc-sram,\
-	  log=$(CHECKS)/check-$(check)-bad.log; \
-	  if $(MAKE) --no-print-directory check-$(check)-bad > $$log 2>&1; then \
-	    missed=$$((missed + 1)); echo "MISSED check-$(check) passed its bad input ($$log)"; \
-	  elif grep -qF '$(BAD_EXPECT_$(check))' $$log; then \
-	    caught=$$((caught + 1)); echo "caught check-$(check): $$(grep -hF '$(BAD_EXPECT_$(check))' $$log | head -n 1 | cut -c 1-150)"; \
-	  else \
-	    missed=$$((missed + 1)); echo "MISSED check-$(check) failed, but not with '$(BAD_EXPECT_$(check))' ($$log)"; \
-	  fi;) \
-	echo "$$caught passed, $$missed failed"; \
-	[[ $$missed -eq 0 ]]
+	$(call run_checks,$(BAD_RUNS))
+
+$(BAD_RUNS): bad-%: FORCE
+	@mkdir -p $(VERDICTS)
+	@log=$(CHECKS)/check-$*-bad.log; \
+	if $(MAKE) --no-print-directory check-$*-bad > $$log 2>&1; then \
+	  verdict="MISSED check-$* passed its bad input ($$log)"; \
+	elif grep -qF '$(BAD_EXPECT_$*)' $$log; then \
+	  verdict="caught check-$*: $$(grep -hF '$(BAD_EXPECT_$*)' $$log | head -n 1 | cut -c 1-150)"; \
+	else \
+	  verdict="MISSED check-$* failed, but not with '$(BAD_EXPECT_$*)' ($$log)"; \
+	fi; \
+	echo "$$verdict" | tee $(VERDICTS)/bad-$*

@@ -100,7 +100,12 @@ It runs the reference model's test, the sign-off command's `lock`, `design`, `be
 `mutants` and `coverage` checks at both levels, synthesis, the flow at full size through
 GDS at both levels, the early sign-off run on each level's placed layout, the floorplan
 and scan check, a check of each level's last flow report against `signoff/pending`, and
-the project's own checks, each of which is also run once on a bad input. `make signoff`
+the project's own checks, each of which is also run once on a bad input. These parts run
+side by side (`make -j 12` inside the target). The flows of the two levels stay in order,
+with the partition's views and the top's synthesis between them, and each level's early
+run starts once that level is placed. The own checks start after both flows and run at
+most one netlist simulation at a time, because one netlist run of the whole design was seen
+at 6.5 GB. Any failed part fails CI. `make signoff`
 takes both levels to GDS and runs the whole sign-off command at each level and the own
 checks. It runs outside CI. After the top's run it also checks that every deck marker of
 M4.W.3 and M4.S.2 lies inside one of the kit's SRAM outlines (`make check-drc-sram`),

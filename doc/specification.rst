@@ -266,9 +266,13 @@ buffers.
 SRAM ports are shared by the parity of an engine-local cycle counter. The matcher reads
 every SRAM only in even cycles and the dematcher only in odd ones. A block that arrives
 on the wrong parity waits one cycle, and a block that did not wait is held one cycle at
-the output. Table writes and BIST reach the SRAMs only while the engine is empty.
-Assertions in the engine check that no SRAM sees two requests in one cycle and that
-every block leaves exactly one latency after it came in.
+the output. The counter runs on the engine's gated clock and stops while the engine's
+gate is closed, so the parity that a block meets depends on how long the gate was closed
+before it. That is free at the ports, because the wait and the hold give every block the
+same latency and data and the engine reports empty in the same cycle either way. Table
+writes and BIST reach the SRAMs only while the engine is empty. Assertions in the engine
+check that no SRAM sees two requests in one cycle and that every block leaves exactly one
+latency after it came in.
 
 Matcher schedule
 ~~~~~~~~~~~~~~~~

@@ -171,26 +171,52 @@ RX distributor      proved by k-induction, 1 s          fails in the base case
 
 Engine gate (survivor 19). In the mutated netlist the stuck net drives only the test
 enable of engine 0's own gate in partition 0, so that gate never closes. The gate closes
-only while its engine is disabled, empty and given nothing, and the extra clock edges then
-reach an empty engine whose SRAM slot parity moves on. A later block may therefore meet
-the other parity, and the specification's engine section gives it the same latency and
-data either way. No port shows the difference, so no testbench run can catch it. A check
-on the engine's gated clock would have to reach inside the design, which the sign-off
-command's bench rules forbid, and the mutants check runs the testbench on a flattened
-netlist in which no RTL instance path exists. What the gate is for is held by the power
-targets (idle and partial-load power, and the share of gated flops) and not by the
-testbench.
+only while its engine is disabled and empty and nothing reaches its inputs (no block,
+table write, BIST access or reset). A test could catch the mutant if some register behind
+the gate had no load enable of its own and relied on the gate to hold it, because it
+would then load in those cycles and a later block could show it. We went through every
+register of the engine, its matcher, dematcher, dividers, tables and SRAM wrappers for
+one. Only the SRAM slot parity (``even_cycle``) is of that kind. The input registers load
+on a valid, the flop tables on a table write, and the SRAM macros only with their chip
+enable, which is low. Every pipeline stage loads on a step or phase bit, and those bits,
+the valids, the dividers' step counts and the matcher's queue count are all zero once the
+engine reports empty. The remaining registers then load the value they already hold.
 
-Two scratch runs back this up. A scratch build with clock counters bound into every
-engine (not kept, since it reaches inside the design) shows that the testbench's partial
-mask keeps engines 0 and 1 of every partition, so the drawn gate never closes in any run.
-The gates of engines 2 to 4 close for about 1,200 cycles of ``test=partial`` and 700 of
+The parity itself is free at the ports. A block that arrives on the wrong parity starts
+a cycle later, and one that did not wait is held a cycle at the output, so its result
+leaves 81 cycles (TX) or 23 cycles (RX) after it came in either way, with the same data,
+and the engine reports empty in the same cycle. The distributors keep two blocks of one
+direction at least 10 cycles apart in an engine, and blocks exactly 10 cycles apart meet
+the same parity, so their starts stay at least 10 cycles apart for either parity. The
+partition merges an engine's data only under its valid, and its output registers load
+only on a valid. No output of the partition or the top changes in any cycle, valid or
+not, so no testbench run can catch this mutant. A check on the engine's gated clock or
+its parity would have to reach inside the design, which the sign-off command's bench
+rules forbid, and the mutants check runs the testbench on a flattened netlist in which
+no RTL instance path exists. What the gate is for is held by the power targets (idle and
+partial-load power, and the share of gated flops) and not by the testbench.
+
+Scratch runs back this up. A scratch build with clock counters bound into every engine
+(not kept, since it reaches inside the design) shows that the testbench's partial mask
+keeps engines 0 and 1 of every partition, so the drawn gate never closes in any run. The
+gates of engines 2 to 4 close for about 1,200 cycles of ``test=partial`` and 700 of
 ``test=mask_widen``. With every engine gate's test enable tied high, engine 4 of
 partition 7 took 2,359 clock edges in ``test=partial`` instead of 1,148, and all nine runs
 still passed, ``test=mask_widen`` among them, which widens the mask after the parity has
-moved. We made no proof for this mutant: that the parity changes neither latency nor data
-rests on the engine's latency assertions and on the testbench's check of every block. It
-stays a survivor.
+moved.
+
+On commit 8e6c279's RTL and testbench we then applied the mutant alone (engine 0 of
+partition 0) to a scratch copy, and added a scratch run that reaches the state the
+mutant changes. Under traffic it disables engine 0 of every partition by a mask beat for
+about 300 cycles, enables all engines again for 600, and does this twice. A scratch probe
+of the parity at every block that entered engine 0 of partition 0 shows that after the
+first closure 112 of that engine's 263 blocks (61 TX, 51 RX) met a different parity from
+the one in the unmutated design, RX blocks 11 and 15 cycles apart among them. The run
+printed every top port in every cycle, the data of cycles without a valid included, and
+the two builds gave the same 4,488 lines. We made no formal proof for this
+mutant, and it stays a survivor. The scenario and its probe were not added to the
+testbench, since the run cannot fail on the mutant and the probe reaches inside the
+design.
 
 Runs on this tree, with Verilator 5.046 for the testbench:
 
@@ -205,6 +231,22 @@ scratch RTL, slot 0's select bit 1 stuck    9 of 9 runs fail on the data of RX b
 scratch RTL, every engine gate's test       9 of 9 runs pass
 enable tied high
 ==========================================  ==============================================
+
+The engine gate's runs on commit 8e6c279, with the same simulator:
+
+============================================  ============================================
+run                                           result
+============================================  ============================================
+``signoff run --only bench``, top             13 of 13 items pass, 87 s, four cores
+``signoff run --only bench``, partition       12 of 12 items pass, 106 s, four cores
+``signoff run --only mutants``, top           28 of 30 and 19 of 20 in control caught,
+                                              1,055 s, four cores, the same three
+                                              survivors (19, 27 and 100)
+scratch RTL, survivor 19 alone applied        9 of 9 runs pass, and so does the scratch
+                                              run that disables engine 0
+the scratch run, both builds                  4,488 of 4,488 cycles equal at every port,
+                                              112 blocks met the other parity
+============================================  ============================================
 
 The scratch copies were built outside the tree and are not kept. The draw, the RTL and the
 testbench are unchanged.

@@ -83,12 +83,13 @@ the top's levels check, which waits on a passing partition run, and flat timing 
 both levels, which misses at the same ports. The top's power and IR were not run again on
 flow-5. The top's last whole run is on flow-3's layout. Of six surviving mutants, five are
 proved unreachable (`tests/units/mutants/run.sh`, runs/function-checks.rst). The sixth, an
-engine clock gate held open, changes power only and has no test. The power runs now start
-the netlists from unknown flops and SRAM words and take the testbench's reset. From that
-start the gates lose the root search's SRAM address between blocks, which the RTL keeps,
-so the runs hold one bit of each engine's search word until its first load
-(runs/unknowns-1.rst). They have not run on the whole design since that change, and the
-idle and partial-load figures above come from the former random start.
+engine clock gate held open, changes only that engine's SRAM slot parity, which no port
+shows, so it has no test (the same record). The power runs now start the netlists from
+unknown flops and SRAM words and take the testbench's reset. From that start the gates
+lose the root search's SRAM address between blocks, which the RTL keeps, so the runs hold
+one bit of each engine's search word until its first load (runs/unknowns-1.rst). They
+have not run on the whole design since that change, and the idle and partial-load
+figures above come from the former random start.
 
 ## Building and testing
 

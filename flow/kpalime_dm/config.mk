@@ -82,8 +82,11 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -m
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_TRUNK_SPACING = 130
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 230
+export CLOCK_TRUNK_LAYER = M6
+export CLOCK_TRUNK_WIDTH = 0.16
+export CLOCK_TRUNK_RISE = 4
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS = M6-M7
 export MIN_CLK_ROUTING_LAYER = M6
@@ -93,6 +96,10 @@ export HOLD_SLACK_MARGIN = 10
 # at the north inputs 6.1 ps worse than the flow, whose reference register for the port
 # budgets is chosen over both corners at once.
 export ROUTE_HOLD_MARGIN = 10
+# Hold repair at the top takes SLVT buffers only (hold_cells.tcl), the threshold whose delay
+# grows least from FF to SS, since the north inputs' hold delay at FF is paid again at SS.
+export HOLD_DONT_USE = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_cells.tcl
 
 # routing layers, with M8 and M9 for the supply alone
 export MIN_ROUTING_LAYER = M2

@@ -2,7 +2,8 @@
 #
 # The trunk runs from the clock port along the lowest rows of the north strip to the middle of
 # the die, then splits three times into equal branches, one to each partition's root gate.
-# Its repeaters stand at most CLOCK_TRUNK_SPACING apart and are held against later repair.
+# Its repeaters stand at most CLOCK_TRUNK_SPACING apart and are held against later repair. Each
+# branch starts with a repeater of its own at the split, so that no repeater drives two runs.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
@@ -24,10 +25,12 @@ proc repeater {net x y name} {
   return $output
 }
 
-# Repeaters evenly from x_from to x_to, the last one at x_to
+# Repeaters from x_from towards x_to, the first at x_from and the rest evenly at most spacing
+# apart; the last run ends at x_to with no repeater, on the next level's first repeaters or on
+# a root gate and its tap
 proc branch {net x_from x_to y spacing name} {
   set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / double($spacing))))}]
-  for {set step 1} {$step <= $steps} {incr step} {
+  for {set step 0} {$step < $steps} {incr step} {
     set x [expr {$x_from + ($x_to - $x_from) * $step / double($steps)}]
     set net [repeater $net $x $y ${name}_$step]
   }
@@ -46,8 +49,7 @@ set trunk_y [expr {$gate_y + 4 * $row_height}]
 set port_net [[$block findBTerm core_clk] getNet]
 set core [$block getCoreArea]
 set middle [expr {([lindex $gates 3 0] + [lindex $gates 4 0]) / 2}]
-set net [repeater $port_net [expr {[$core xMin] + [$trunk_master getWidth]}] $trunk_y clock_trunk_0]
-set net [branch $net [expr {[$core xMin] + [$trunk_master getWidth]}] $middle $trunk_y $spacing clock_trunk]
+set net [branch $port_net [expr {[$core xMin] + [$trunk_master getWidth]}] $middle $trunk_y $spacing clock_trunk]
 
 # three levels of equal branches
 set nodes [list [list $middle $net]]
@@ -77,11 +79,73 @@ foreach inst $::trunk_cells {
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 
-# The trunk is routed on the upper layers with the spacing that the tree builder gives its
-# root nets. It keeps the default width, because the router tapered every segment of a
-# double-width trunk to the default width, which left it 100 ps slower than estimated.
-set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
-create_ndr -name clock_trunk -spacing *2
-foreach inst $::trunk_cells {
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+# Each trunk net's run along the strip is drawn here, before global routing, as a fixed wire of
+# CLOCK_TRUNK_WIDTH on CLOCK_TRUNK_LAYER; the router then only joins the repeaters' pins to it.
+# The layer allows a few widths only (0.032, 0.16, 0.288 um and up on M6), and the router takes
+# a rule of any width between them back to the default width, so the run is drawn rather than
+# given to the router as a rule. Each of the four levels (port to middle, then the three splits)
+# has a track of its own, since a branch runs back along its parent's span. The repeaters are
+# then held where they stand, so that the runs keep meeting their pins.
+set run_layer [[ord::get_db_tech] findLayer $::env(CLOCK_TRUNK_LAYER)]
+set run_width [expr {round($::env(CLOCK_TRUNK_WIDTH) * $dbu)}]
+set run_ndr [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set layer_rule [odb::dbTechLayerRule_create $run_ndr $layer]
+  if {$layer eq $run_layer} {
+    $layer_rule setWidth $run_width
+    $layer_rule setSpacing [$layer getSpacing $run_width]
+  } else {
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+  }
 }
+set run_rule [$run_ndr getLayerRule $run_layer]
+set run_pitch [expr {$run_width + [$run_layer getSpacing $run_width]}]
+
+# tracks of the run layer, the first one CLOCK_TRUNK_RISE above the repeaters' row
+set grid [$block findTrackGrid $run_layer]
+set rise [expr {$trunk_y + round($::env(CLOCK_TRUNK_RISE) * $dbu)}]
+set track_ys [lsort -integer [$grid getGridY]]
+set first [lsearch -bisect -integer $track_ys $rise]
+incr first
+set track_step [$run_layer getPitchY]
+set level_tracks {}
+foreach level {0 1 2 3} {
+  set index [expr {$first + $level * int(ceil(double($run_pitch) / $track_step))}]
+  lappend level_tracks [lindex $track_ys $index]
+}
+
+set end_gap [expr {round(2 * $dbu)}]
+set drawn 0
+foreach inst $::trunk_cells {
+  set net [[$inst findITerm Y] getNet]
+  $net setNonDefaultRule $run_ndr
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set level [expr {[regexp {^clock_trunk_(\d)_} [$inst getName] -> found] ? $found : 0}]
+  set x_from [expr {[tcl::mathfunc::min {*}$xs] + $end_gap}]
+  set x_to [expr {[tcl::mathfunc::max {*}$xs] - $end_gap}]
+  if {$x_to - $x_from < 4 * $end_gap} {
+    continue
+  }
+  set run_y [lindex $level_tracks $level]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $run_layer FIXED $run_rule
+  $encoder addPoint $x_from $run_y
+  $encoder addPoint $x_to $run_y
+  $encoder end
+  incr drawn
+}
+foreach inst $::trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 964 "$drawn trunk runs drawn on $::env(CLOCK_TRUNK_LAYER) at [expr {double($run_width) / $dbu}] um"
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)

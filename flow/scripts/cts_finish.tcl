@@ -8,6 +8,7 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,12 +3,13 @@
 # Balanced against the partitions' insertion delay, the tree builder put 35 buffers in series
 # ahead of every top register and clocked them 1.2 ns late at SS. The root gates therefore
 # leave its net here, and clock_trunk.tcl drives them from a trunk of their own once the
-# tree is built. Each gate and the register that drives its enable are placed at the
-# partition's clock pin, in the lowest row of the north strip.
+# tree is built. Each gate and the register that drives its enable, with any buffers between
+# them, are placed at the partition's clock pin, in the lowest rows of the north strip.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# The cell that drives a gate's enable, and the registers behind it if it is logic
+# The cells that drive a gate's enable: its driver, and if that is logic, the registers behind
+# it, each with the buffers and inverters that placement's repair put between them
 proc enable_cells {gate} {
   set cells {}
   set driver [driver_of [[$gate findITerm ENA] getNet]]
@@ -20,11 +21,17 @@ proc enable_cells {gate} {
     return $cells
   }
   foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set register [driver_of [$iterm getNet]]
-      if {$register ne "" && [[$register getMaster] isSequential]} {
-        lappend cells $register
-      }
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set cell [driver_of [$iterm getNet]]
+    while {$cell ne "" && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      lappend chain $cell
+      set cell [driver_of [[$cell findITerm A] getNet]]
+    }
+    if {$cell ne "" && [[$cell getMaster] isSequential]} {
+      lappend cells {*}$chain $cell
     }
   }
   return $cells

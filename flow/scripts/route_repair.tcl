@@ -17,6 +17,7 @@ proc reroute {} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
 read_extraction 5_2_route_extracted
 report_worst_slack -max
 report_worst_slack -min

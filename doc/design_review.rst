@@ -178,3 +178,109 @@ covers it. Run names are the testbench's plusargs (``test=...``) unless a flow r
        releases the hold, and a new BIST instruction is needed to start again.
      - ``test=bist``
      - passes
+
+Review of the top's clock trunk
+-------------------------------
+
+Before the trunk was rebuilt (specification, Ports and Clock skew), the plan's clock, ports
+and floorplan sections were read against the requirements alone, without the layouts, and
+concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cases 3.1 to
+3.12 are what that reading found. Figures named flow-6 are from runs/clock-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 3.1
+     - A repeater at a split drives both runs (about 165 fF), so nine stages give about
+       850 ps at the port registers, not 800.
+     - serious
+     - Each branch starts with a repeater of its own at the split: eight stages, none
+       driving two runs.
+     - runs/clock-1.rst, trials 1 and 3
+     - partitions' mean arrival 847.6 ps (trial 1), 789.1 ps (trial 3), flow's SS
+   * - 3.2
+     - The extraction rules give M6 at 0.032 um only; if the extractor did not scale by
+       width, the wide runs would read as narrow ones and the trunk would gain nothing.
+     - serious
+     - none needed if the extracted stage shows the width
+     - runs/clock-1.rst, stage delays and the SPEF's resistance of one run
+     - see the record
+   * - 3.3
+     - The Ports bound added the earliest pin register at SS to the latest at FF, and
+       counted the 10 ps hold margin twice.
+     - moderate
+     - The bound is written per path, from the worst north input's own figures at both
+       corners, with the margin once.
+     - specification, Ports
+     - corrected
+   * - 3.4
+     - If the input delay's reference entered the constraints as a number, only the pin
+       register's derate would apply (0.05 L).
+     - note
+     - none: sign-off names a reference register (-reference_pin), whose clock path is
+       derated like any other.
+     - the top's effective SDC in runs/signoff-top-3.rst
+     - the reference is a register pin
+   * - 3.5
+     - The hold delay's SS/FF ratio can be chosen: SLVT buffers take about 1.8 times as
+       long at SS as at FF with the derates, RVT about 2.15, and the worst north input
+       had 2.4.
+     - serious
+     - The top's hold repair takes SLVT buffers only (hold_cells.tcl).
+     - runs/clock-1.rst
+     - see the record
+   * - 3.6
+     - Nets beside the trunk that switch every cycle couple onto it (about 16 to 23 fF a
+       stage), a jitter that static timing does not report.
+     - risk
+     - not fixed: a shield on the next tracks would take two more M6 tracks a run.
+     - none
+     - open
+   * - 3.7
+     - Branches with different neighbours differ by up to about 24 ps at the taps.
+     - risk
+     - The tap delay chains are set on the extracted wires after routing, per tap.
+     - sign-off clocks and the flat check
+     - see the record
+   * - 3.8
+     - The tap chains are set at SS; delay cells scale differently from the partition's
+       tree, so at FF the top's registers drift from the partitions'.
+     - risk
+     - not changed
+     - the flat check's spread at FF (limit 120 ps)
+     - see the record
+   * - 3.9
+     - The router joins each repeater to its run with a default-width stub and single
+       vias, which carry about 0.5 to 0.7 mA rms at FF; the kit gives no current limits.
+     - risk
+     - not fixed: the stubs would have to be drawn with bar vias as well.
+     - none (the kit has no limits to check against)
+     - open
+   * - 3.10
+     - Slew on a 230 um stage of wide wire is about 86 ps at SS, 140 at a split.
+     - note
+     - splits no longer drive two runs (3.1)
+     - sign-off electrical and clocks
+     - see the record
+   * - 3.11
+     - Four wide runs block neighbouring tracks, and the grid's via stacks must stay out of
+       their band.
+     - moderate
+     - The runs lie below the rows of M5-to-M8 via stacks; a 0.288 um run on the fourth
+       track touched them (trial 2) and 0.16 um was kept.
+     - runs/clock-1.rst, trial 2
+     - 0.16 um clean in the router
+   * - 3.12
+     - The trunk's wire capacitance doubles (about 0.45 mW more, ungated, all of it in
+       idle).
+     - note
+     - none
+     - the idle power check
+     - see the record

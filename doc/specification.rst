@@ -154,6 +154,37 @@ about 2.2 times slower at SS than at FF. The flow meets hold first there, and th
 inputs miss setup by the difference. The plan's reasoning that insertion delay does not
 eat the budget holds for the partitions (about 350 ps of latency) but not at the top.
 
+The latency that a north input allows follows from its two checks. Let d be the delay from
+the port to the pin register's D pin (pad wire, input buffer and any hold delay), and g the
+reference register's late arrival less the pin register's early one at SS (at FF, the pin
+register's late arrival less the reference register's early one). With T = 709 ps, 21 ps of
+setup uncertainty and 8 of hold, the pin register's setup of 27 ps and hold of 1 ps, and
+320 ps of input delay (0 at least), a margin of 10 ps on each check needs
+
+* setup at SS: d_SS <= 709 - 21 - 27 - 320 - 10 - g_SS = 331 - g_SS;
+* hold at FF: d_FF >= 8 + 1 + 10 + g_FF = 19 + g_FF.
+
+A cell's delay is k times longer at SS than at FF, where k is Liberty's ratio times the
+derates (1.05 late at SS over 0.95 early at FF): at the smallest load and slew the kit's
+buffers and hold cells give k of about 1.8 in SLVT, 1.95 in LVT and 2.15 in RVT, and the
+worst north input of flow-5's top (tx_in_data[302], a hold cell as input buffer and a mix
+of thresholds behind it) took 253 ps at SS for about 105 at FF, k = 2.4. Both checks then
+hold when
+
+    g_SS + k g_FF <= 331 - 19 k.
+
+With 5% derates, g = 0.1 L + e, where L is the latency at the port registers and e the pin
+register's offset from the reference (the register at the mean arrival, which sign-off
+picks at each corner). On that path e was 40 ps at SS and 20 at FF, since the two corners
+pick different reference registers, and L at FF was 0.67 of L at SS. The bound is
+
+    0.1 L_SS (1 + 0.67 k) <= 331 - 19 k - e_SS - k e_FF,
+
+which gives L_SS at most 760 ps with k = 2.4 and 1,000 ps with k = 1.8. Flow-5's top had
+L_SS of 970 ps and missed setup by 48.5 ps with hold met. Both terms are therefore worked
+on: the top's hold repair takes its buffers from SLVT alone, and the trunk is made faster
+(Clock skew, below), so that L_SS falls well inside the SLVT bound.
+
 Clock skew
 ~~~~~~~~~~
 
@@ -167,6 +198,22 @@ these taps, so their arrivals stay within 30 ps of their mean, from which the po
 count. A chain of delay buffers ahead of each tap brings its registers to the partitions'
 mean arrival, which the partition's slow timing view gives, and the chains are set again
 on the extracted wires after routing.
+
+The trunk is most of the latency: every partition sits 1,712 um of trunk from the clock
+port (913 um to the middle, then 457, 228 and 114 um of branches), since the branches are
+equal. On M6 at its default width of 0.032 um, a repeater stage of 114 um took about 37 ps
+at SS (about 20 ps in the repeater and 15 ps in the wire), 644 ps in all. The wire's part
+grows with the square of the stage length, so at that width 114 um is already close to the
+best stage, and only a wire of lower resistance shortens the trunk. M6 allows widths of
+0.032, 0.16, 0.288 um and up, and the router draws any rule between them at the default
+width. The trunk's runs along the strip are therefore drawn as fixed M6 wires of 0.16 um,
+each of the four levels on a track of its own, before global routing, and the router joins
+the repeaters' pins to them. The runs lie between the rows of the grid's M5-to-M8 via
+stacks, which leave room for four 0.16 um tracks at the spacing that wide M6 needs (a
+0.288 um run on the fourth track touched them). The repeaters (BUFx16f) stand at most
+230 um apart, and each branch starts with a repeater of its own at the split, so that no
+repeater drives two runs: eight stages from the port to each root gate in place of
+seventeen.
 
 The flow's stock tree, used in the first layouts, balanced the top's registers against the
 partitions' insertion delay through 35 buffers in series and left the port registers up

@@ -340,3 +340,36 @@ give that figure.
      - -
      - -
      - `unknowns-1 <unknowns-1.rst>`_
+   * - clock-1
+     - top
+     - f5ae8b2 (partition of flow-5)
+     - flow-6's top: trunk drawn as 0.16 um M6 runs, eight stages, SLVT hold buffers; five trials
+     - -0.23
+     - -0.65
+     - +10.47
+     - -
+     - 0
+     - -
+     - `clock-1 <clock-1.rst>`_
+   * - signoff-top-4
+     - top
+     - f5ae8b2 (layout of clock-1, trial 4)
+     - sign-off --only slack, electrical, clocks, crossings, routing; the trunk's runs read at the default width
+     - -42.3
+     - -17,540
+     - -26.8
+     - -
+     - -
+     - -
+     - `signoff-top-4 <signoff-top-4.rst>`_
+   * - signoff-5
+     - partition
+     - d40a5bf (layout of flow-5)
+     - whole sign-off, alone on the machine, patience 2
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - -
+     - `signoff-5 <signoff-5.rst>`_

@@ -11,27 +11,21 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**Not signed off.** Both levels reach GDS. The figures below come from flow-5's layouts
-(scripts of commit aee506b, runs/flow-5.rst) unless a row says otherwise, and each row
-names its run. A corridor through the partition's SRAM columns ended the detours that held
-its setup and slew. The partition's whole sign-off run on flow-5's GDS
-(runs/signoff-4.rst) passed 18 checks, slack, electrical, routing, lvs and equiv among
-them, but cannot pass: its deck, timing audit (sdc, exceptions, constrained, clocks) and
-mutant prover stopped with errors while the build disk was full for a minute, its power
-and ir with a build time-out, and its gate-level BIST tests were still running at the
-stop. The partition needs another whole run. At the top, a sign-off run of slack,
-electrical, clocks, crossings and routing on flow-5 passes hold at every corner,
-electrical, crossings, clocks (the 1,428 port registers within 25.6 ps of their mean) and
-routing (no short left at the partitions' pins), but the north inputs miss setup by 48.5
-ps (runs/signoff-top-3.rst). Their window is too narrow for setup and hold together,
-because the derates act on about 960 ps of clock at the top (the Ports section of the
-specification). The top's deck was started again on flow-5 and stopped before its end to
-free memory for the partition's run. The top's only whole run (runs/signoff-top-1.rst) is
-on flow-3's layout.
-
-Commits after aee506b change records only, apart from one line of pin_rows.tcl that reads
-the pin depth into a variable of its own. Rebuilt at commit a543f3c at eight cores, both
-levels gave the same database hashes as flow-5.
+**The partition is signed off; the top is not.** Both levels reach GDS. The partition is
+flow-5's (scripts of commit aee506b, runs/flow-5.rst) and the top is flow-6's (scripts of
+commit f5ae8b2, runs/clock-1.rst); each row below names its run. The partition's whole run
+on flow-5's GDS ended in SIGNOFF PASS, 28 checks passed (runs/signoff-5.rst). The top's
+clock trunk is now drawn as 0.16 um M6 runs with eight repeater stages, and its hold
+repair takes SLVT buffers, because the north inputs had no window for setup at SS and hold
+at FF at about 970 ps of clock latency (the specification's Ports section derives the
+bound). In the flow's extraction the latency at the top's port registers fell to 788 ps
+and the top's setup from -50.67 to -0.23 ps with hold at +10.47 ps. The sign-off command,
+however, reads the drawn runs at M6's default width (2,992 ohm for a run the flow extracts
+at 822 ohm, while the GDS holds it 0.16 um wide), and in that reading the top misses setup
+by 42.3 ps and hold by 26.8 ps (runs/signoff-top-4.rst); electrical, clocks, crossings and
+routing pass. That is listed as a 'tool:' row, with the flow's timing standing in. The
+top's deck, power, IR, gate-level and levels checks were not run on flow-6; its only whole
+run (runs/signoff-top-1.rst) is on flow-3's layout.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -42,8 +36,8 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top -48.5 ps at 577 north-input endpoints (sign-off, `--only`), -50.67 ps (flow) | runs/signoff-4.rst; runs/signoff-top-3.rst; runs/flow-5.rst |
-| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +1.6 ps, met at every corner (sign-off, `--only`) | same |
+| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top -0.23 ps at one south input (flow-6, flow's extraction), -42.3 ps at 685 north inputs in sign-off, which reads the trunk's wide runs at the default width (listed as a tool row); flow-5's top -48.5 ps (sign-off) | runs/signoff-5.rst; runs/clock-1.rst; runs/signoff-top-4.rst; runs/signoff-top-3.rst |
+| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +10.47 ps (flow-6, flow), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
 | clock skew through the hierarchy | 120 ps at most | 55.8 ps at SS and 47.9 ps at FF across 172,958 registers; flat setup -57.9 ps (SS) and hold -11.2 ps (FF), all at the top's ports but 12 endpoints at -3.4 ps into partition 7 | `make check-flat` on flow-5 |
 | SLVT share | 28% at most | 12.27% of 802,448 instances of the routed layouts | `make check-slvt` on flow-5 |
@@ -51,7 +45,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | idle power | 15% of full load at most | 5.1% (24.64 of 482.17 mW, standard cells at SS) on flow-5's netlists | `make check-power` on flow-5; runs/power-1.rst for the method |
 | partial-load power | 50% of full load at most | 43.8% (211.30 mW) | same |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable` on flow-5 |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition not judged on flow-5 (build time-out), passed on flow-4 (runs/signoff-3.rst); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run again on flow-5 | runs/signoff-4.rst, runs/flow-4.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.30% on VSS on flow-5 (sign-off, 70.79 mW); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run on flow-5 or flow-6 | runs/signoff-5.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
@@ -66,22 +60,20 @@ with every chain shifting on the final netlists of both levels (12 of 12 and 104
 BIST through the TAP on the final netlists, clock trees at both levels with the top's
 trunk and taps, the partition's post-route ECO with its port-register balancing, routing
 and GDS at both levels with no router violation, the partition's timing views,
-equivalence of both routed netlists with their RTL, the partition's slack, electrical
-and routing in sign-off on flow-5, the project's own
+equivalence of both routed netlists with their RTL, the partition's whole sign-off run
+on flow-5's GDS (SIGNOFF PASS, runs/signoff-5.rst), the project's own
 checks on flow-5's netlists (SLVT share, gated flops, unknown outputs after reset, scan
 shift, BIST, flat timing, idle and partial-load power, SRAM enables, proofs of
 unreachable mutants, layout integrity, equivalence and the flow's results, each seen to
 fail on a bad input), and CI (the last clean-clone run, at commit 1b72f43, passed in 79
 minutes).
 
-Open, each listed with its figure in `signoff/pending`: the partition's whole run on
-flow-5 (its clocks, drc, power, ir and gate-level checks were not judged, for the errors
-above, so the port-register skew on the new layout is unconfirmed by sign-off), the top's
-north inputs (-48.5 ps of setup with hold met, for the cause above; three layouts have
-missed), the top's deck markers (the deck's rerun on flow-5 was stopped before its end),
-the top's levels check, which waits on a passing partition run, and flat timing through
-both levels, which misses at the same ports. The top's power and IR were not run again on
-flow-5. The top's last whole run is on flow-3's layout. Of six surviving mutants, five are
+Open, each listed with its figure in `signoff/pending`: the top's slack, where the sign-off
+command reads the trunk's drawn 0.16 um runs at the default width (a 'tool:' row; the
+flow's own timing stands in and still misses by 0.23 ps at one south input), the top's
+deck markers (not run on flow-6), the top's levels check, which needs a whole run of the
+top, and flat timing through both levels, not run on flow-6's top. The top's power and
+IR were last run on flow-4's layout. Of six surviving mutants, five are
 proved unreachable (`tests/units/mutants/run.sh`, runs/function-checks.rst). The sixth, an
 engine clock gate held open, changes only that engine's SRAM slot parity, which no port
 shows, so it has no test (the same record). The power runs now start the netlists from

@@ -373,3 +373,14 @@ give that figure.
      - 0
      - -
      - `signoff-5 <signoff-5.rst>`_
+   * - ci-2
+     - both
+     - 4b56d35
+     - clean-clone CI with its parts side by side, 36 minutes
+     - -0.23 (top, listed)
+     - -0.65
+     - +8.08
+     - -
+     - 0
+     - -
+     - `ci-2 <ci-2.rst>`_

@@ -210,8 +210,9 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
        width, the wide runs would read as narrow ones and the trunk would gain nothing.
      - serious
      - none needed if the extracted stage shows the width
-     - runs/clock-1.rst, stage delays and the SPEF's resistance of one run
-     - see the record
+     - runs/signoff-top-4.rst: the SPEF's resistance of one 224.6 um run
+     - the flow models the width (822 ohm); the sign-off command does not (2,992 ohm), a
+       'tool:' row in signoff/pending
    * - 3.3
      - The Ports bound added the earliest pin register at SS to the latest at FF, and
        counted the 10 ps hold margin twice.
@@ -234,8 +235,9 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
        had 2.4.
      - serious
      - The top's hold repair takes SLVT buffers only (hold_cells.tcl).
-     - runs/clock-1.rst
-     - see the record
+     - runs/clock-1.rst, trials 4 and B
+     - all hold buffers at the north inputs SLVT; alone, at the old latency, setup -50.28
+       ps (trial B)
    * - 3.6
      - Nets beside the trunk that switch every cycle couple onto it (about 16 to 23 fF a
        stage), a jitter that static timing does not report.
@@ -247,15 +249,15 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
      - Branches with different neighbours differ by up to about 24 ps at the taps.
      - risk
      - The tap delay chains are set on the extracted wires after routing, per tap.
-     - sign-off clocks and the flat check
-     - see the record
+     - runs/signoff-top-4.rst (clocks), runs/ci-2.rst (flat)
+     - clocks pass; spread 63.3 ps at SS
    * - 3.8
      - The tap chains are set at SS; delay cells scale differently from the partition's
        tree, so at FF the top's registers drift from the partitions'.
      - risk
      - not changed
-     - the flat check's spread at FF (limit 120 ps)
-     - see the record
+     - the flat check's spread at FF (limit 120 ps), runs/ci-2.rst
+     - 55.6 ps
    * - 3.9
      - The router joins each repeater to its run with a default-width stub and single
        vias, which carry about 0.5 to 0.7 mA rms at FF; the kit gives no current limits.
@@ -267,8 +269,8 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
      - Slew on a 230 um stage of wide wire is about 86 ps at SS, 140 at a split.
      - note
      - splits no longer drive two runs (3.1)
-     - sign-off electrical and clocks
-     - see the record
+     - runs/signoff-top-4.rst
+     - electrical and clocks pass
    * - 3.11
      - Four wide runs block neighbouring tracks, and the grid's via stacks must stay out of
        their band.
@@ -282,5 +284,5 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
        idle).
      - note
      - none
-     - the idle power check
-     - see the record
+     - the idle power check, runs/ci-2.rst
+     - idle 5.4% of full load

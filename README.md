@@ -58,7 +58,7 @@ random starts and from all ones), constraints for the three modes, synthesis, fl
 with a routing corridor through the partition's SRAM columns, power grid, scan insertion
 with every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104),
 BIST through the TAP on the final netlists, clock trees at both levels with the top's
-trunk and taps, the partition's post-route ECO with its port-register balancing, routing
+trunk (drawn as 0.16 um M6 runs, eight stages, runs/clock-1.rst) and taps, the partition's post-route ECO with its port-register balancing, routing
 and GDS at both levels with no router violation, the partition's timing views,
 equivalence of both routed netlists with their RTL, the partition's whole sign-off run
 on flow-5's GDS (SIGNOFF PASS, runs/signoff-5.rst), the project's own

@@ -25,7 +25,7 @@ constrained, routing, lvs, equiv, rtl, bench, coverage and the rest passed. The 
 runs/signoff.csv.
 
 How it got there. The run before it (12:11, -j 10) shared the machine with the top's flow
-runs and helpers' simulations; at 12:32 the out-of-memory killer ended the activity run's
+runs and other simulations; at 12:32 the out-of-memory killer ended the activity run's
 netlist build (9.5 GB), so power and ir ended in errors, while drc and clocks passed and
 failed only on their pending rows, which were stale. That run was stopped, the partition's
 rows were taken out of signoff/pending (commit d40a5bf), and this run was started at -j 5

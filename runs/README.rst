@@ -384,3 +384,14 @@ give that figure.
      - 0
      - -
      - `ci-2 <ci-2.rst>`_
+   * - signoff-top-5
+     - top
+     - 1ff13ff (layout of clock-1, trial 4)
+     - sign-off --only drc; M6.W.2 gone, M4 markers all inside SRAM outlines (own check)
+     - -
+     - -
+     - -
+     - -
+     - 5,689 (tool rows)
+     - -
+     - `signoff-top-5 <signoff-top-5.rst>`_

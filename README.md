@@ -24,8 +24,10 @@ however, reads the drawn runs at M6's default width (2,992 ohm for a run the flo
 at 822 ohm, while the GDS holds it 0.16 um wide), and in that reading the top misses setup
 by 42.3 ps and hold by 26.8 ps (runs/signoff-top-4.rst); electrical, clocks, crossings and
 routing pass. That is listed as a 'tool:' row, with the flow's timing standing in. The
-top's deck, power, IR, gate-level and levels checks were not run on flow-6; its only whole
-run (runs/signoff-top-1.rst) is on flow-3's layout.
+top's deck on flow-6 left only M4.W.3 and M4.S.2 markers, every one inside a kit SRAM
+outline by `make check-drc-sram` (runs/signoff-top-5.rst; M6.W.2 is gone). Its power, IR,
+gate-level and levels checks were not run on flow-6; its only whole run
+(runs/signoff-top-1.rst) is on flow-3's layout.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -72,7 +74,7 @@ before).
 Open, each listed with its figure in `signoff/pending`: the top's slack, where the sign-off
 command reads the trunk's drawn 0.16 um runs at the default width (a 'tool:' row; the
 flow's own timing stands in and still misses by 0.23 ps at one south input), the top's
-deck markers (not run on flow-6), the top's levels check, which needs a whole run of the
+M4 deck markers inside the SRAM outlines ('tool:' rows), the top's levels check, which needs a whole run of the
 top, and flat timing through both levels, not run on flow-6's top. The top's power and
 IR were last run on flow-4's layout. Of six surviving mutants, five are
 proved unreachable (`tests/units/mutants/run.sh`, runs/function-checks.rst). The sixth, an

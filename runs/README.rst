@@ -377,9 +377,9 @@ give that figure.
      - both
      - 4b56d35
      - clean-clone CI with its parts side by side, 36 minutes
-     - -0.23 (top, listed)
-     - -0.65
-     - +8.08
+     - +0.22 / -0.23 (top, listed)
+     - 0 / -0.65
+     - +8.08 / +10.47
      - -
      - 0
      - -

@@ -41,12 +41,12 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top -0.23 ps at one south input (flow-6, flow's extraction), -42.3 ps at 685 north inputs in sign-off, which reads the trunk's wide runs at the default width (listed as a tool row); flow-5's top -48.5 ps (sign-off) | runs/signoff-5.rst; runs/clock-1.rst; runs/signoff-top-4.rst; runs/signoff-top-3.rst |
 | hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +10.47 ps (flow-6, flow), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
-| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers on flow-6 (partition of flow-5); flat setup -12.3 ps at 347 endpoints and hold -7.5 ps at SS at one, all from the top's rx_out_data pin registers to their ports; the north inputs meet | `make check-flat` in the clean-clone CI run at commit 4b56d35 |
+| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers on flow-6 (partition of flow-5); flat setup -12.3 ps at 347 endpoints and hold -7.5 ps at SS at one, all from the top's rx_out_data pin registers to their ports; the north inputs meet | `make check-flat` in the clean-clone CI run at commit 4b56d35 (runs/ci-2.rst) |
 | SLVT share | 28% at most | 15.87% of 809,916 instances of the routed layouts (flow-6's top, flow-5's partition) | `make check-slvt`, same CI run |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
 | idle power | 15% of full load at most | 5.4% (26.42 of 489.72 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset | `make check-power`, same CI run; runs/power-1.rst and runs/unknowns-1.rst for the method |
 | partial-load power | 50% of full load at most | 43.9% (214.92 mW) | same |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable` on flow-5 |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, clean-clone CI run (runs/ci-2.rst) |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.30% on VSS on flow-5 (sign-off, 70.79 mW); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run on flow-5 or flow-6 | runs/signoff-5.rst, runs/flow-4.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
@@ -54,36 +54,38 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 
 ## Closed and open
 
-Closed: the specification with its review table, the reference model and its vectors,
-the whole RTL at full size (frozen), the testbench (nine runs, passing from zero, from
-random starts and from all ones), constraints for the three modes, synthesis, floorplan
-with a routing corridor through the partition's SRAM columns, power grid, scan insertion
-with every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104),
-BIST through the TAP on the final netlists, clock trees at both levels with the top's
-trunk (drawn as 0.16 um M6 runs, eight stages, runs/clock-1.rst) and taps, the partition's post-route ECO with its port-register balancing, routing
-and GDS at both levels with no router violation, the partition's timing views,
-equivalence of both routed netlists with their RTL, the partition's whole sign-off run
-on flow-5's GDS (SIGNOFF PASS, runs/signoff-5.rst), the project's own
-checks on flow-5's netlists (SLVT share, gated flops, unknown outputs after reset, scan
-shift, BIST, flat timing, idle and partial-load power, SRAM enables, proofs of
-unreachable mutants, layout integrity, equivalence and the flow's results, each seen to
-fail on a bad input), and CI, whose parts now run side by side (a clean-clone run at
-commit 4b56d35 with an empty HOME ended with every part passed in 36 minutes, against 79
-before).
+Closed: the specification with its review table, the reference model and its vectors, the
+whole RTL at full size (frozen), the testbench (nine runs, passing from zero, from random
+starts and from all ones), constraints for the three modes, synthesis, floorplan with a
+routing corridor through the partition's SRAM columns, power grid, scan insertion with
+every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104), BIST
+through the TAP on the final netlists, clock trees at both levels with the top's trunk
+(drawn as 0.16 um M6 runs, eight stages, runs/clock-1.rst) and taps, the partition's
+post-route ECO with its port-register balancing, routing and GDS at both levels with no
+router violation, the partition's timing views, equivalence of both routed netlists with
+their RTL, the partition's whole sign-off run on flow-5's GDS (SIGNOFF PASS,
+runs/signoff-5.rst), the project's own checks on flow-6's top and flow-5's partition (SLVT
+share, gated flops, unknown outputs after reset, scan shift, BIST, flat timing, idle and
+partial-load power, SRAM enables, proofs of unreachable mutants, layout integrity,
+equivalence and the flow's results, each seen to fail on a bad input), and CI, whose parts
+now run side by side (a clean-clone run at commit 4b56d35 with an empty HOME ended with
+every part passed in 36 minutes, against 79 before).
 
-Open, each listed with its figure in `signoff/pending`: the top's slack, where the sign-off
-command reads the trunk's drawn 0.16 um runs at the default width (a 'tool:' row; the
-flow's own timing stands in and still misses by 0.23 ps at one south input), the top's
-M4 deck markers inside the SRAM outlines ('tool:' rows), the top's levels check, which needs a whole run of the
-top, and flat timing through both levels, not run on flow-6's top. The top's power and
-IR were last run on flow-4's layout. Of six surviving mutants, five are
-proved unreachable (`tests/units/mutants/run.sh`, runs/function-checks.rst). The sixth, an
-engine clock gate held open, changes only that engine's SRAM slot parity, which no port
-shows, so it has no test (the same record). The power runs now start the netlists from
-unknown flops and SRAM words and take the testbench's reset. From that start the gates
-lose the root search's SRAM address between blocks, which the RTL keeps, so the runs hold
-one bit of each engine's search word until its first load (runs/unknowns-1.rst); the
-idle and partial-load figures above come from that start.
+Open, each listed with its figure in `signoff/pending`: the top's slack, where the
+sign-off command reads the trunk's drawn 0.16 um runs at the default width (a 'tool:' row;
+the flow's own timing stands in and still misses by 0.23 ps at one south input), the top's
+M4 deck markers inside the SRAM outlines ('tool:' rows), the top's levels check, which
+needs a whole run of the top, and flat timing through both levels, which meets the north
+inputs and every path between the levels but misses by 12.3 ps (setup) and 7.5 ps (hold)
+at the top's rx_out_data outputs. The top's power and IR were last run on flow-4's layout.
+Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
+runs/function-checks.rst). The sixth, an engine clock gate held open, changes only that
+engine's SRAM slot parity, which no port shows, so it has no test (the same record). The
+power runs now start the netlists from unknown flops and SRAM words and take the
+testbench's reset. From that start the gates lose the root search's SRAM address between
+blocks, which the RTL keeps, so the runs hold one bit of each engine's search word until
+its first load (runs/unknowns-1.rst); the idle and partial-load figures above come from
+that start.
 
 ## Building and testing
 

@@ -116,7 +116,8 @@ $(BUILD)/synth/$(TOP)/$(TOP).v: $(BUILD)/synth/$(TOP)/inputs.sha
 FLOW_STAGES := floorplan place cts route eco finish
 PARTITION_VIEWS = $(wildcard $(addprefix $(call flow_results,$(PARTITION))/,$(PARTITION).lef $(PARTITION)_*.lib 6_final.gds))
 ECO_SCRIPT_$(PARTITION) := flow/scripts/route_eco.tcl
-ECO_SCRIPTS := $(ECO_SCRIPT_$(PARTITION))
+ECO_SCRIPT_$(TOP) := flow/scripts/route_eco_top.tcl
+ECO_SCRIPTS := $(ECO_SCRIPT_$(PARTITION)) $(ECO_SCRIPT_$(TOP))
 flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
   $(filter-out $(ECO_SCRIPTS),$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
   $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
@@ -151,16 +152,17 @@ $(eval $(call flow_stage,route,cts))
 $(eval $(call flow_stage,finish,eco))
 
 # Post-route ECO on the routed database. Its result takes the place of 5_route.odb, which the
-# finish stage reads, and it always starts again from the route stage's own 5_3_fillcell.odb. A
+# finish stage reads (and its constraints, where it writes them, of 5_route.sdc), and it always starts again from the route stage's own 5_3_fillcell.odb. A
 # level without an ECO script passes its routed database on as it is.
 $(FLOW_WORK)/%/stamps/eco.sha: $(FLOW_WORK)/%/stamps/route.done FORCE
 	$(call stamp,$@,$(call flow_inputs,$*) $(ECO_SCRIPT_$*) $<,eco $(FLOW_SETTINGS))
 
 $(FLOW_WORK)/%/stamps/eco.done: $(FLOW_WORK)/%/stamps/eco.sha
-	rm -f $@ $(call flow_results,$*)/5_4_eco.odb
+	rm -f $@ $(addprefix $(call flow_results,$*)/5_4_eco.,odb sdc)
 	$(if $(ECO_SCRIPT_$*),$(call flow_run,$*) $(call flow_hold,$*,eco) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT_$*)) \
 	  RUN_LOG_NAME_STEM=5_4_eco 2>&1 | tail -n 20)
 	$(if $(ECO_SCRIPT_$*),cp $(call flow_results,$*)/5_4_eco.odb $(call flow_results,$*)/5_route.odb)
+	if [ -f $(call flow_results,$*)/5_4_eco.sdc ]; then cp $(call flow_results,$*)/5_4_eco.sdc $(call flow_results,$*)/5_route.sdc; fi
 	cp $< $@
 
 eco-partition: $(FLOW_WORK)/$(PARTITION)/stamps/eco.done

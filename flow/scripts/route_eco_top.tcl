@@ -54,6 +54,7 @@ proc worst_slack_at {inst kind} {
   return $worst
 }
 
+# The cells of a path, clock gates and clock buffers left out so that no clock arrival moves
 proc path_cells {end} {
   set cells {}
   foreach point [get_property $end points] {
@@ -61,7 +62,11 @@ proc path_cells {end} {
     if {[get_property $pin is_port] || [sta::is_clock $pin]} {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
     if {[lsearch -exact $cells $inst] < 0} {
       lappend cells $inst
     }

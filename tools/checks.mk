@@ -21,9 +21,10 @@ define layout_netlist
 	  -exit checks/write_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 endef
 
-# flat_inputs(settings, log): a level's netlist and extracted parasitics from its routed database
+# flat_inputs(settings, log[, script]): a level's netlist and extracted parasitics from its routed
+# database, or what another script writes from it
 define flat_inputs
-	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing_inputs.tcl > $(2) 2>&1 \
+	$(1) $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(or $(3),checks/flat_timing_inputs.tcl) > $(2) 2>&1 \
 	  || { tail -n 20 $(2); exit 1; }
 endef
 

@@ -608,7 +608,8 @@ FLAT_PARTITION_SPEF ?= $(FLAT)/$(PARTITION).spef
 FLAT_TOP_SPEF ?= $(FLAT)/$(TOP).spef
 FLAT_PARTITION_MODULE ?= $(PARTITION)
 FLAT_TOP_MODULE ?= $(TOP)
-FLAT_SDC ?= constraints/$(TOP).sdc
+FLAT_CONSTRAINTS ?= constraints/$(TOP).sdc
+FLAT_SDC ?=
 FLAT_MODE ?= func
 FLAT_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 FLAT_SKEW_LIMIT_PS ?= 120
@@ -625,7 +626,7 @@ flat_libraries = $(foreach vt,$(THRESHOLDS), \
 flat_settings = FLAT_CORNER=$(1) FLAT_LIBERTY='$(strip $(call flat_libraries,$(2)))' FLAT_FACTS=$(FLAT_OUT)/$(1).facts \
   FLAT_TOP=$(FLAT_TOP_MODULE) FLAT_PARTITION=$(FLAT_PARTITION_MODULE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK=core_clk \
+  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(or $(FLAT_SDC),$(FLAT)/$(TOP)_$(1).sdc) FLAT_CLOCK=core_clk \
   FLAT_TYPICAL_ONLY='$(SRAMS)' FLAT_LISTED_PATHS=5 SIGNOFF_MODE=$(FLAT_MODE)
 
 $(FLAT)/$(PARTITION).v: $(check_input_force)
@@ -640,8 +641,22 @@ $(FLAT)/$(TOP).v: $(check_input_force)
 	@mkdir -p $(@D)
 	$(call flat_inputs,FLAT_DATABASE=$(FLAT_TOP_DATABASE) FLAT_NETLIST=$@ FLAT_SPEF=$(FLAT)/$(TOP).spef FLAT_RULES=$(FLAT_RULES),$@.log)
 
+# The top's constraints of each corner, as its own sign-off session reads them: on the top's
+# extracted wires with the partitions as blocks, so that the port budgets count from the same
+# register. A flat session would pick one near the mean of every partition register instead.
+# flat_constraints(corner, kit corner)
+define flat_constraints
+$(FLAT)/$(TOP)_$(1).sdc: $(FLAT)/$(TOP).v $(FLAT_CONSTRAINTS) $(SRAM_LIBS)
+	$$(call flat_inputs,FLAT_DATABASE=$(FLAT_TOP_DATABASE) FLAT_SPEF=$(FLAT)/$(TOP).spef \
+	  FLAT_LIBERTY='$$(strip $$(call flat_libraries,$(2)) $$(call flow_results,$(PARTITION))/$(PARTITION)_$(1).lib)' \
+	  FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_SDC_OUT=$$@ SIGNOFF_MODE=$(FLAT_MODE),$$@.log,checks/flat_constraints.tcl)
+endef
+$(eval $(call flat_constraints,slow,SS))
+$(eval $(call flat_constraints,fast,FF))
+
 # Inputs named from elsewhere are not made here: the session reports any that is missing.
-check-flat: $(filter $(FLAT)/%,$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)) $(SRAM_LIBS)
+check-flat: $(filter $(FLAT)/%,$(FLAT_PARTITION_NETLIST) $(FLAT_TOP_NETLIST)) $(SRAM_LIBS) \
+  $(if $(FLAT_SDC),,$(FLAT)/$(TOP)_slow.sdc $(FLAT)/$(TOP)_fast.sdc)
 	@mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_OUT)/slow.facts $(FLAT_OUT)/fast.facts
 	$(call flat_timing,$(call flat_settings,slow,SS),$(FLAT_OUT)/slow.log)

@@ -225,9 +225,19 @@ proc arrivals {} {
     fact macro_sinks [llength $macros] [format %.2f [tcl::mathfunc::min {*}$macros]] [format %.2f [tcl::mathfunc::max {*}$macros]]
   }
 
-  # the register that the port budgets count from, where the constraints use one
+  # the register that the port budgets count from, as written constraints name it or as the
+  # constraints' own search picks it here
   set words {}
-  if {[info commands at_mean_arrival] ne ""} {
+  set file [open $::env(FLAT_SDC)]
+  foreach line [split [read $file] \n] {
+    if {[regexp "^set_(input|output)_delay .*-clock \\\[get_clocks \\{$::clock_name\\}\\\] .*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]" \
+        $line -> direction name]} {
+      set words [list -reference_pin [get_pins $name]]
+      break
+    }
+  }
+  close $file
+  if {![llength $words] && [info commands at_mean_arrival] ne ""} {
     set words [at_mean_arrival $::clock_name]
   }
   set at [lsearch -exact $words -reference_pin]

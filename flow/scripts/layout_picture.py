@@ -11,6 +11,7 @@ METALS = {
     "M9": (90, 0xe377c2),
 }
 BOUNDARY = 235
+MACRO = 1000
 
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
@@ -18,6 +19,7 @@ parser.add_argument("picture")
 parser.add_argument("--width", type=int, default=2400)
 parser.add_argument("--layers", default="M1,M2,M3,M4,M5,M6,M7",
                     help="routing layers to draw, lowest first")
+parser.add_argument("--macros", default="fakeram", help="name prefix of the macros to outline")
 arguments = parser.parse_args()
 
 view = lay.LayoutView()
@@ -43,6 +45,22 @@ outline.source = f"{BOUNDARY}/0@1"
 outline.frame_color = 0x000000
 outline.dither_pattern = 1
 view.insert_layer(view.end_layers(), outline)
+
+# The SRAMs are drawn as filled outlines, and cells that the GDS holds only by name are hidden,
+# since KLayout's named frames for them have labels that run off the picture.
+layout = view.cellview(0).layout()
+macro_layer = layout.layer(MACRO, 0)
+for cell in layout.each_cell():
+    for instance in cell.each_inst():
+        if instance.cell.name.startswith(arguments.macros):
+            cell.shapes(macro_layer).insert(instance.bbox())
+view.set_config("ghost-cells-visible", "false")
+macros = lay.LayerProperties()
+macros.source = f"{MACRO}/0@1"
+macros.fill_color = 0x404040
+macros.frame_color = 0x000000
+macros.dither_pattern = 2
+view.insert_layer(view.end_layers(), macros)
 
 view.max_hier()
 box = view.cellview(0).layout().top_cell().dbbox()

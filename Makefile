@@ -112,13 +112,14 @@ $(BUILD)/synth/$(TOP)/$(TOP).v: $(BUILD)/synth/$(TOP)/inputs.sha
 # Layout, by the stock flow with the settings and hooks in flow/DESIGN. A stage's stamp holds the
 # netlist, the constraints, the flow's scripts (and at the top the partition's views), and the
 # stamp of the stage before, so any change redoes the stages from the floorplan on. The ECO
-# scripts are left out of it, so that a change to one redoes only the ECO and the finish.
+# scripts are left out of it, so that a change to one redoes only the ECO and the finish, and so
+# are the hand-off scripts, which only read the finished layout.
 FLOW_STAGES := floorplan place cts route eco finish
 PARTITION_VIEWS = $(wildcard $(addprefix $(call flow_results,$(PARTITION))/,$(PARTITION).lef $(PARTITION)_*.lib 6_final.gds))
 ECO_SCRIPT_$(PARTITION) := flow/scripts/route_eco.tcl
 ECO_SCRIPTS := $(ECO_SCRIPT_$(PARTITION))
 flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
-  $(filter-out $(ECO_SCRIPTS),$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
+  $(filter-out $(ECO_SCRIPTS) $(VIEW_SCRIPTS),$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
   $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
 flow_run = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)/$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/$(1).v) NUM_CORES=$(FLOW_CORES)
@@ -171,27 +172,93 @@ gds-partition: finish-partition
 gds-top: finish-top
 .PHONY: gds-partition gds-top
 
-# The partition's timing views, in one session a corner, by the flow's own view script, from the
-# layout of VIEW_STAGE: the finished one, or an earlier one while the partition goes no further.
+# Timing views of a level, in one session a corner, by the flow's own view script, from the layout
+# of VIEW_STAGE: the finished one, or an earlier one while the partition goes no further. The top's
+# flow reads the partition's. The top's own are for hand-off only, and its typical corner, which its
+# flow does not time, takes the kit's typical cells and the partition's typical view.
 VIEW_CORNERS := slow fast typ
 VIEW_STAGE ?= finish
 view_source_place := 3_place
 view_source_cts := 4_cts
 view_source_route := 5_route
 view_source_finish := 6_final
+VIEW_SETTINGS_$(TOP) = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(call flow_results,$(PARTITION)))/$(PARTITION)_typ.lib'
+VIEW_SESSION_LOCK = flock $(abspath $(BUILD))/view-session.lock
 views-partition: $(FLOW_WORK)/$(PARTITION)/stamps/views.done
+views-top: $(FLOW_WORK)/$(TOP)/stamps/views.done
+.PHONY: views-top
 
-$(FLOW_WORK)/$(PARTITION)/stamps/views.sha: $(FLOW_WORK)/$(PARTITION)/stamps/$(VIEW_STAGE).done FORCE
-	$(call stamp,$@,$< flow/scripts/write_views.tcl constraints/$(PARTITION).sdc,$(VIEW_STAGE) $(VIEW_CORNERS))
+$(FLOW_WORK)/%/stamps/views.sha: $(FLOW_WORK)/%/stamps/$(VIEW_STAGE).done FORCE
+	$(call stamp,$@,$< flow/scripts/write_views.tcl constraints/$*.sdc $(if $(filter $(TOP),$*),$(PARTITION_VIEWS)),$(VIEW_STAGE) $(VIEW_CORNERS))
 
-$(FLOW_WORK)/$(PARTITION)/stamps/views.done: $(FLOW_WORK)/$(PARTITION)/stamps/views.sha
+$(FLOW_WORK)/$(TOP)/stamps/views.sha: $(FLOW_WORK)/$(PARTITION)/stamps/views.done
+
+$(FLOW_WORK)/%/stamps/views.done: $(FLOW_WORK)/%/stamps/views.sha
 	rm -f $@
 	for corner in $(VIEW_CORNERS); do \
-	  $(call flow_run,$(PARTITION)) $(call flow_hold,$(PARTITION),views) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	    VIEW_SOURCE=$(view_source_$(VIEW_STAGE)) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	  $(VIEW_SESSION_LOCK) $(call flow_run,$*) $(call flow_hold,$*,views) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    VIEW_SOURCE=$(view_source_$(VIEW_STAGE)) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner $(VIEW_SETTINGS_$*) \
 	    | tail -n 3 || exit 1; \
 	done
 	cp $< $@
+
+# Hand-off views of each level in build/views/LEVEL, from the finished layout: the GDS, the abstract,
+# the timing views of the three corners, the routed netlist without and with supply pins, the
+# parasitics, and the constraints of each mode. build/views/manifest.tsv lists every file with its
+# hash, the commit and the database that it came from. The kit has one set of extraction rules, so
+# the one SPEF serves every corner.
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views-work
+VIEW_MODES := func shift bist
+VIEW_SCRIPTS := flow/scripts/write_netlists.tcl flow/scripts/write_mode_sdc.tcl flow/scripts/plain_sdc.py \
+  flow/scripts/view_manifest.py
+VIEW_DATABASES = $(foreach level,$(LEVELS),$(call flow_results,$(level))/6_final.odb)
+views: $(VIEWS)/manifest.tsv
+handoff-partition: $(VIEW_WORK)/$(PARTITION)/done
+handoff-top: $(VIEW_WORK)/$(TOP)/done
+.PHONY: views handoff-partition handoff-top
+
+$(VIEW_WORK)/%/inputs.sha: $(FLOW_WORK)/%/stamps/views.done FORCE
+	@[[ $(VIEW_STAGE) == finish ]] || { echo "hand-off views come from the finished layout, not VIEW_STAGE=$(VIEW_STAGE)"; exit 1; }
+	$(call stamp,$@,$(addprefix $(call flow_results,$*)/,6_final.odb 6_final.gds 6_final.spef) $< $(VIEW_SCRIPTS) \
+	  constraints/$*.sdc,$(VIEW_MODES) $(FLOW_SETTINGS))
+
+# handoff_row(file, source, note)
+handoff_row = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(VIEW_WORK)/$*/sources.tsv
+
+$(VIEW_WORK)/%/done: $(VIEW_WORK)/%/inputs.sha
+	rm -rf $@ $(VIEWS)/$* $(VIEW_WORK)/$*/sources.tsv
+	mkdir -p $(VIEWS)/$* $(VIEW_WORK)/$*
+	$(PYTHON) flow/scripts/view_manifest.py commit > $(VIEW_WORK)/$*/sources.tsv
+	cp $(call flow_results,$*)/6_final.gds $(VIEWS)/$*/$*.gds
+	$(call handoff_row,$*.gds,$(call flow_results,$*)/6_final.gds,the flow's GDS with every cell and macro layout merged)
+	cp $(call flow_results,$*)/$*.lef $(VIEWS)/$*/$*.lef
+	$(call handoff_row,$*.lef,$(call flow_results,$*)/6_final.odb,abstract by flow/scripts/write_views.tcl)
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(call flow_results,$*)/$*_$$corner.lib $(VIEWS)/$*/ && \
+	  $(call handoff_row,$*_$$corner.lib,$(call flow_results,$*)/6_final.odb,$$corner corner alone in its session; flow/scripts/write_views.tcl) || exit 1; \
+	done
+	cp $(call flow_results,$*)/6_final.spef $(VIEWS)/$*/$*.spef
+	$(call handoff_row,$*.spef,$(call flow_results,$*)/6_final.odb,the flow's extraction with the kit's one rules file (rcx_patterns.rules) for every corner)
+	$(VIEW_SESSION_LOCK) $(call flow_run,$*) $(call flow_hold,$*,views) run RUN_SCRIPT=$(abspath flow/scripts/write_netlists.tcl) \
+	  RUN_LOG_NAME_STEM=handoff_netlists CORNERS=slow VIEW_DIR=$(abspath $(VIEWS)/$*) | tail -n 3
+	$(call handoff_row,$*.v,$(call flow_results,$*)/6_final.odb,routed netlist without supply pins; fill and tap cells left out)
+	$(call handoff_row,$*.pg.v,$(call flow_results,$*)/6_final.odb,routed netlist with supply pins; fill and tap cells left out)
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_SESSION_LOCK) $(call flow_run,$*) $(call flow_hold,$*,views) run RUN_SCRIPT=$(abspath flow/scripts/write_mode_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode SIGNOFF_MODE=$$mode VIEW_SDC=$(abspath $(VIEW_WORK)/$*)/$${mode}_written.sdc \
+	    | tail -n 3 && \
+	  $(PYTHON) flow/scripts/plain_sdc.py $(VIEW_WORK)/$*/$${mode}_written.sdc --netlist $(VIEWS)/$*/$*.v \
+	    --title "$* constraints, mode $$mode, from constraints/$*.sdc on the routed layout (ps, fF)" \
+	    --out $(VIEWS)/$*/$*_$$mode.sdc && \
+	  $(call handoff_row,$*_$$mode.sdc,$(call flow_results,$*)/6_final.odb,constraints/$*.sdc in mode $$mode; flow/scripts/write_mode_sdc.tcl) \
+	  || exit 1; \
+	done
+	cp $< $@
+
+$(VIEWS)/manifest.tsv: $(foreach level,$(LEVELS),$(VIEW_WORK)/$(level)/done)
+	$(PYTHON) flow/scripts/view_manifest.py write --views $(VIEWS) --sources $(VIEW_WORK) --levels $(LEVELS) \
+	  --databases $(VIEW_DATABASES) --out $@
 
 # The early sign-off run reads a level's placed layout, which the flow writes as DEF after
 # placement. Before a level is placed, its synthesized netlist stands in.

@@ -242,8 +242,8 @@ $(VIEW_WORK)/%/done: $(VIEW_WORK)/%/inputs.sha
 	$(call handoff_row,$*.spef,$(call flow_results,$*)/6_final.odb,the flow's extraction with the kit's one rules file (rcx_patterns.rules) for every corner)
 	$(VIEW_SESSION_LOCK) $(call flow_run,$*) $(call flow_hold,$*,views) run RUN_SCRIPT=$(abspath flow/scripts/write_netlists.tcl) \
 	  RUN_LOG_NAME_STEM=handoff_netlists CORNERS=slow VIEW_DIR=$(abspath $(VIEWS)/$*) | tail -n 3
-	$(call handoff_row,$*.v,$(call flow_results,$*)/6_final.odb,routed netlist without supply pins; fill and tap cells left out)
-	$(call handoff_row,$*.pg.v,$(call flow_results,$*)/6_final.odb,routed netlist with supply pins; fill and tap cells left out)
+	$(call handoff_row,$*.v,$(call flow_results,$*)/6_final.odb,routed netlist without supply pins; cells without signal pins left out)
+	$(call handoff_row,$*.pg.v,$(call flow_results,$*)/6_final.odb,routed netlist with supply pins; cells without signal pins left out)
 	for mode in $(VIEW_MODES); do \
 	  $(VIEW_SESSION_LOCK) $(call flow_run,$*) $(call flow_hold,$*,views) run RUN_SCRIPT=$(abspath flow/scripts/write_mode_sdc.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode SIGNOFF_MODE=$$mode VIEW_SDC=$(abspath $(VIEW_WORK)/$*)/$${mode}_written.sdc \

@@ -3,8 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Fill and tap cells are left out, as in the flow's own netlist. Decaps stay, since they have a
-# timing view.
+# Cells without signal pins (fill, decap, tap) are left out, as in the flow's own netlist.
 set physical [find_physical_only_masters]
 write_verilog -remove_cells $physical $::env(VIEW_DIR)/$::env(DESIGN_NAME).v
 write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEW_DIR)/$::env(DESIGN_NAME).pg.v

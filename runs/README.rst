@@ -395,3 +395,14 @@ give that figure.
      - 5,689 (tool rows)
      - -
      - `signoff-top-5 <signoff-top-5.rst>`_
+   * - views-1
+     - both
+     - d610f06 (layouts of clock-1, trial 4, and flow-5)
+     - hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `views-1 <views-1.rst>`_

@@ -246,3 +246,159 @@ specification's Ports section works through. The figures at the ports are these:
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
 flow-6 (signoff-top-4). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
 of their mean at SS and 14.6 ps at FF (signoff-top-3).
+
+Supply
+------
+
+Supply comes from package bumps on a 50 um grid over the whole die, 36 columns at
+x = 38.68 + 50 i um (i = 0 to 35) and three rows at y = 41.26, 91.26 and 141.26 um. Whole
+columns alternate between the nets, VDD in the even columns from the west and VSS in the odd
+ones, so there are 54 bumps of each net. Under each column lie five M9 straps of its net,
+1.6 um wide at a 4 um pitch. M8 straps 1.5 um wide run east to west in VDD and VSS pairs
+every 5 um. Over each partition, one M8 strap of each net in four drops through a via stack
+onto the partition's M5 straps, at seven landing rows of each net (VDD at 5 + 20 j um and
+VSS at 17.5 + 20 j um from the partition's south edge, j = 0 to 6). The partition's supply
+pins are its M5 straps inside those rows and nowhere else.
+
+The static drop is analysed from the bump sites as ideal sources, one point on each of the
+five straps under each bump, so the package and the bumps themselves lie outside the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - value
+     - conditions
+     - run
+   * - whole block
+     - 599.7 mW
+     - TT, testbench workload, each partition at its own run's 70.08 mW, SRAMs at the
+       estimate, flow-4's layout
+     - flow-4
+   * - one partition
+     - 70.79 mW
+     - sign-off power check, SRAMs at the estimate (28.5 mW), flow-5's layout
+     - signoff-5
+   * - standard cells, full load
+     - 489.72 mW
+     - SS, workload window, SRAMs left out, flow-6's top and flow-5's partition
+     - ci-2
+   * - standard cells, idle
+     - 26.42 mW, 5.4% of full load
+     - as above
+     - ci-2
+   * - standard cells, partial load
+     - 214.92 mW, 43.9% of full load
+     - as above
+     - ci-2
+   * - SRAMs, full load
+     - 228 mW
+     - 40 x 2.5 mW and 80 x 1.6 mW, zero when disabled
+     - an estimate, not measured
+
+The requirement is a static drop of 3% per rail at 1.25 times full-load power, which is
+2.4% at full-load power. Because the drops of the two levels add, the partition gets 0.6%
+and the top 1.8%. The landing points are fixed between the levels, so the partition's own
+run is fed only there and the top's run draws each partition's current there, and the drop
+between the top's stacks and the partition's straps is counted once.
+
+==========  =====  ================  ================  ==========  =========  ==========
+level       share  VDD               VSS               power       layout     run
+==========  =====  ================  ================  ==========  =========  ==========
+partition   0.6%   0.314%            0.304%            70.79 mW    flow-5     signoff-5
+top         1.8%   0.948% (6.63 mV)  1.140% (7.98 mV)  599.7 mW    flow-4     flow-4
+==========  =====  ================  ================  ==========  =========  ==========
+
+The top's IR has not run on flow-5's or flow-6's layout. Dynamic drop and electromigration
+were not analysed, and the kit gives no current limits to check them against (Design review,
+case 3.9).
+
+Resets
+------
+
+==========  ========  ===============================  =====================================
+reset       domain    assertion and release            a reset of this domain alone
+==========  ========  ===============================  =====================================
+core_rst_n  core_clk  asserted asynchronously at the   clears every block in flight with no
+                      pin, released through a          output, leaves the tables invalid, the
+                      two-stage synchronizer and then  engine mask at all 40 engines and the
+                      six register stages to every     counters at zero, ends a BIST run as
+                      partition                        aborted, and leaves the TAP running
+trst_n      tck       resets the TAP directly, on      ends any BIST instruction and aborts
+                      assertion and on release         the partitions' BIST, leaves the
+                                                       tables invalid if a BIST run had
+                                                       started, and leaves traffic
+                                                       otherwise undisturbed
+==========  ========  ===============================  =====================================
+
+These rules hold at release:
+
+* core_clk must run while core_rst_n is low, because every core register has a synchronous
+  reset (the kit's scan flops have no asynchronous one). The shortest core reset that the
+  testbench applies is 20 ns, about 28 cycles (``test=bist``).
+* ``tx_in_ready``, ``tx_out_valid`` and ``rx_out_valid`` fall as soon as core_rst_n falls.
+  ``tx_in_ready`` stays low until the reset has reached every partition, and the first beat
+  offered once it is high is taken.
+* trst_n is released with tms high, which keeps the TAP in Test-Logic-Reset whatever the
+  timing of the release.
+* A BIST instruction loaded while the core is in reset, or within about three tck periods
+  after the reset ends, ends at once as aborted.
+* The tester holds core_rst_n released while the chains shift, since the reset synchronizer
+  is not on a chain.
+
+Bring-up and the table load
+---------------------------
+
+After a core reset the shaping tables are invalid. While they are, ``tx_in_ready`` is high,
+configuration beats are parsed, and payload beats are taken and discarded, with their count
+in STATUS bits 31..16. A host brings the block up as follows:
+
+#. Assert core_rst_n and trst_n with core_clk running and tms high. Release trst_n, with tms
+   still high, and core_rst_n.
+#. Wait for ``tx_in_ready``.
+#. Send the table load, 89 beats with ``tx_in_valid`` and ``tx_in_config`` high. They hold
+   352 table writes, four to a beat (31 root SRAM words, 120 words of SRAM A, 113 of SRAM B
+   and 88 flop-table entries), and a last beat with "tables complete".
+#. Once "tables complete" is taken, ``tx_in_ready`` stays low until every engine holds the
+   tables. Payload taken after that is shaped, so the source needs no gap.
+
+The load never changes, because the reference model computes every table from the code's
+counts. The testbench sends it from ``tests/cases/table_load.hex``, which the model's vector script
+generates. Every table write reaches all 40 engines whatever the engine mask. The load must
+be sent again after every core reset and after every BIST run that reached the SRAMs. The
+time that a load takes was not measured.
+
+While a table write waits for the engines to empty and is carried out, ``tx_in_ready`` is low
+and RX blocks are not dealt. Each comes out in its place as 80 zero bits with its
+``rx_out_error`` bit set.
+
+Load and latency
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - how it is entered
+     - SRAMs enabled
+     - rate
+   * - full
+     - engine mask of all 40 engines, the reset value
+     - 120 of 120
+     - 127.87 amplitudes a cycle each way, against 127.66 (signoff-5)
+   * - partial
+     - an engine-mask command that leaves two engines a partition, with no drain
+     - 48 of 120, all on engines 0 and 1 (ci-2)
+     - TX paced by ``tx_in_ready`` to 51.2 amplitudes a cycle, 40% (signoff-5)
+   * - idle
+     - no valid blocks, with the configuration path still live
+     - 0 of 120 (ci-2)
+     - none
+
+An engine mask that leaves some partition with no engine is rejected and sets STATUS bit 3.
+RX has no ready, so an RX block that finds no enabled engine free at partial load comes out
+as zero with ``rx_out_error`` and sets STATUS bit 2.
+
+The latency is fixed. A TX beat taken at one rising edge of core_clk comes out at the 87th
+rising edge after it, and an RX beat at the 29th (signoff-5).

@@ -402,3 +402,161 @@ as zero with ``rx_out_error`` and sets STATUS bit 2.
 
 The latency is fixed. A TX beat taken at one rising edge of core_clk comes out at the 87th
 rising edge after it, and an RX beat at the 29th (signoff-5).
+
+Test modes
+----------
+
+=====  ========  =======  =========  ========================================================
+mode   core_clk  scan_en  test_mode  what runs
+=====  ========  =======  =========  ========================================================
+func   709 ps    0        0          traffic, the configuration path, TAP status reads
+shift  5 ns      1        1          every chain shifts with every clock gate open
+bist   709 ps    0        0          memory BIST started and read through the TAP
+=====  ========  =======  =========  ========================================================
+
+These are the case values in the constraints of both levels. tck runs at 40 ns in every
+mode. No capture mode (scan_en 0 with test_mode 1) is constrained, no test patterns were
+generated, and only shift was simulated.
+
+Scan chains
+-----------
+
+The partition has 12 chains and the top 104. The top's chain inputs and outputs are
+``scan_in`` and ``scan_out``.
+
+======================  ======  ========  =================================================
+ports                   chains  clock     content
+======================  ======  ========  =================================================
+12 p + c, p = 0 to 7,   96      core_clk  chain c of partition p, about 1,740 flops each
+c = 0 to 11                               (the specification's Size section)
+96 to 102               7       core_clk  the top's own core flops, in slabs from west
+                                          to east
+103                     1       tck       the TAP's registers
+======================  ======  ========  =================================================
+
+No chain may exceed 2,000 flops. The lengths of the top's own chains were not recorded. Each
+flop takes its scan input from the previous flop's QN, so a chain can invert, and its parity
+follows from the netlist, where the scan shift check reads it. Falling-edge flops stand at the
+end of their chain.
+
+The scan shift simulation shifted all 12 partition chains (1,866 cycles at 5 ns) and all 104
+chains of the top's netlist, with the partition's netlist in each of its eight places, on the
+layouts of run scan-se-3. It passed again on flow-6's top and flow-5's partition among
+CI's own checks (ci-2).
+
+Memory BIST through the TAP
+---------------------------
+
+Each partition's BIST controller runs March C- on its 15 SRAMs in parallel at core_clk, and
+the top runs the partitions in turn, partition 0 first. The run is started and read through
+the IEEE 1149.1 TAP at the west end.
+
+===========  =====  ==================================================================
+instruction  code   data register
+===========  =====  ==================================================================
+IDCODE       0001   32 bits, 0x1D340001, selected by Test-Logic-Reset
+STATUS       0010   32 bits, read only
+BIST         1000   32 bits, read only, and Update-IR with BIST starts a run
+BYPASS       1111   1 bit, and every code not listed selects it too
+===========  =====  ==================================================================
+
+The instruction register is 4 bits long and captures 0001. The IDCODE's manufacturer field is
+zero, to be assigned at integration. ``tdo`` changes on the falling edge of tck and is driven
+low outside Shift-IR and Shift-DR, because the port has no tri-state, so a chip-level TAP
+chain must not rely on it floating.
+
+From Test-Logic-Reset, a host runs BIST with this sequence. tms and tdi are set before each
+rising edge of tck, and tdo is sampled at the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - tms
+     - tdi
+     - state afterwards
+   * - leave reset
+     - 0
+     - any
+     - Run-Test/Idle
+   * - go to the instruction register
+     - 1, 1, 0, 0
+     - any
+     - Shift-IR
+   * - shift in BIST, bit 0 first
+     - 0, 0, 0, 1
+     - 0, 0, 0, 1
+     - Exit1-IR
+   * - update, which starts the run
+     - 1, 0
+     - any
+     - Run-Test/Idle
+   * - go to the data register
+     - 1, 0, 0
+     - any
+     - Shift-DR, with the BIST register captured
+   * - shift out 32 bits, tdo giving bits 0 to 31 at these edges in turn
+     - 0 for 31 edges, then 1
+     - any
+     - Exit1-DR
+   * - update and return
+     - 1, 0
+     - any
+     - Run-Test/Idle
+
+The host repeats the data-register read until bit 1 (finished) or bit 2 (aborted) is set. A
+passing run reads 0x00FF0002, which is finished, with all eight partitions finished (bits
+23..16) and none failed (bits 15..8). A failing partition p sets bit 8 + p. The host must
+read with data-register scans only, because loading another instruction or resetting the
+TAP aborts the run, and loading BIST again restarts it.
+
+A run holds traffic as a table write does. ``tx_in_ready`` stays low and RX blocks come out
+as zero with ``rx_out_error`` until it ends, and it starts only once every engine is empty.
+Any run that reached the SRAMs leaves the tables invalid, so the table load must follow it.
+
+The BIST check ran this sequence on the final netlists of flow-6's top and flow-5's partition
+with traffic idle, and every word of all 120 SRAMs was written and read both ways (ci-2). The
+length of a run in core cycles was not recorded.
+
+Estimates and what was not measured
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what it rests on
+     - where it counts
+   * - SRAM power
+     - 2.5 mW per 256 x 64 and 1.6 mW per 128 x 64 at full load, zero when disabled, since
+       the kit's SRAMs have a typical view only. Sign-off reads copies of their Liberty
+       without power groups.
+     - every power and IR figure above that includes the SRAMs
+   * - SRAM timing
+     - the typical view only, with delays derated 10% each way and setup and hold checks 10%
+       longer, at SS and FF
+     - every path through an SRAM (signoff-5 marks them as estimates)
+   * - glitch power
+     - activity from simulations without delays
+     - left out of every power figure
+   * - parasitics
+     - one set of RC rules for the slow and the fast corner (signoff-5)
+     - every timing figure
+   * - the top's timing
+     - the partition taken as its timing views, not flat
+     - the timing of clock-1 and signoff-top-4, while the flat check of ci-2 reads both
+       levels
+   * - DRC
+     - the deck on a sample of windows, 66 of 330 in the partition (signoff-5) and 696 of
+       3,477 at the top (signoff-top-5)
+     - the DRC results above
+   * - LVS
+     - the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+       and no device was extracted (signoff-5)
+     - LVS at both levels
+
+The kit has no antenna rules, so no antenna check ran. Also not measured: dynamic IR drop,
+electromigration, coupling onto the clock trunk, the clock latency at FF and of tck on
+flow-6, the top's power and IR on flow-5's or flow-6's layout (last run on flow-4's), the
+lengths of the top's own scan chains, the time that a table load takes and the length of a
+BIST run.

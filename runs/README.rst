@@ -406,3 +406,14 @@ give that figure.
      - -
      - -
      - `views-1 <views-1.rst>`_
+   * - eco-top-1
+     - top
+     - ecdeaad (flow-7: clock-1's trial 4 with the ECO stage)
+     - threshold ECO with the constraints read after extraction; flat check counts from the top's own reference
+     - +1.19
+     - 0
+     - +8.47
+     - -
+     - 0
+     - -
+     - `eco-top-1 <eco-top-1.rst>`_

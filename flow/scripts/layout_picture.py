@@ -2,6 +2,7 @@
 
 import argparse
 
+import klayout.db as db
 import klayout.lay as lay
 
 # ASAP7 routing layers (GDS layer, datatype 0)
@@ -19,7 +20,7 @@ parser.add_argument("picture")
 parser.add_argument("--width", type=int, default=2400)
 parser.add_argument("--layers", default="M1,M2,M3,M4,M5,M6,M7",
                     help="routing layers to draw, lowest first")
-parser.add_argument("--macros", default="fakeram", help="name prefix of the macros to outline")
+parser.add_argument("--macro-lef", nargs="*", default=[], help="LEFs of macros to draw as outlines")
 arguments = parser.parse_args()
 
 view = lay.LayoutView()
@@ -46,14 +47,26 @@ outline.frame_color = 0x000000
 outline.dither_pattern = 1
 view.insert_layer(view.end_layers(), outline)
 
-# The SRAMs are drawn as filled outlines, and cells that the GDS holds only by name are hidden,
-# since KLayout's named frames for them have labels that run off the picture.
+# The SRAMs are drawn as filled outlines of their LEF size, and cells that the GDS holds only by
+# name are hidden, since KLayout's named frames for them have labels that run off the picture.
+sizes = {}
+for path in arguments.macro_lef:
+    with open(path) as lef:
+        name = None
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
 layout = view.cellview(0).layout()
 macro_layer = layout.layer(MACRO, 0)
 for cell in layout.each_cell():
     for instance in cell.each_inst():
-        if instance.cell.name.startswith(arguments.macros):
-            cell.shapes(macro_layer).insert(instance.bbox())
+        if instance.cell.name in sizes:
+            width, height = sizes[instance.cell.name]
+            outline = db.DBox(0, 0, width, height).to_itype(layout.dbu)
+            cell.shapes(macro_layer).insert(outline.transformed(instance.trans))
 view.set_config("ghost-cells-visible", "false")
 macros = lay.LayerProperties()
 macros.source = f"{MACRO}/0@1"

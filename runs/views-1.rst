@@ -102,3 +102,13 @@ and listed in the hand-off views document.
 Not checked: the GDS files were not opened (they are copies whose hashes equal the flow's
 GDS), the LEF abstracts were read by no tool here, the typical views were used by no timing
 run, and the netlist with supply pins was not simulated.
+
+Rerun on flow-7
+---------------
+
+After the top's ECO (runs/eco-top-1.rst), ``make views`` with the same ``-o`` list at
+commit 18aca77 wrote the top's views of flow-7 again in 2 minutes. The partition's were up
+to date and kept (commit d610f06 in the manifest, the same hashes as above). The top's GDS
+is now 275,233,276 bytes and its SPEF 151,759,260. Its func constraints name
+``u_tx_distributor.slot_data[18]`` as the port budgets' reference, the same register that the
+ECO's session picked. The checks above were not repeated on these files.

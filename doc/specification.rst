@@ -185,6 +185,15 @@ L_SS of 970 ps and missed setup by 48.5 ps with hold met. Both terms are therefo
 on: the top's hold repair takes its buffers from SLVT alone, and the trunk is made faster
 (Clock skew, below), so that L_SS falls well inside the SLVT bound.
 
+The reference register is the one nearest the mean in the session that reads the
+constraints, so the layout must be closed against the same pick that sign-off makes, on the
+extracted wires of the finished layout. A pick made at the tree, on estimated wires, moved
+the top's port windows by about 6 ps, which was enough to turn setup and hold at the
+north outputs negative. The top's post-route ECO therefore reads the constraints again
+after extraction, and flat timing through both levels takes the top's pick from a session
+of the top alone, because a flat session would average over every partition register as
+well (7.9 ps later at SS).
+
 Clock skew
 ~~~~~~~~~~
 

@@ -417,3 +417,14 @@ give that figure.
      - 0
      - -
      - `eco-top-1 <eco-top-1.rst>`_
+   * - ci-3
+     - both
+     - 69a6dbc
+     - clean-clone CI at flow-7, exit 0, 33 minutes; flat timing passes
+     - +0.22 / +1.19
+     - 0 / 0
+     - +8.08 / +8.47
+     - -
+     - 0
+     - -
+     - `ci-3 <ci-3.rst>`_

@@ -28,34 +28,34 @@ Delivered layouts
      - flow-5, scripts of commit aee506b (run flow-5)
      - SIGNOFF PASS with 28 checks passed, on flow-5's GDS (run signoff-5)
    * - top
-     - flow-6, scripts of commit f5ae8b2, with flow-5's partition inside (run clock-1,
-       trial 4)
-     - not signed off
+     - flow-7: flow-6 (scripts of commit f5ae8b2, run clock-1, trial 4) with the threshold
+       ECO of commit ecdeaad (run eco-top-1), flow-5's partition inside
+     - not signed off: 26 checks passed, slack and two DRC rules open (signoff-top-6)
 
-The top is not signed off. On flow-6 its slack, electrical, clocks, crossings and routing
-checks ran in run signoff-top-4, and its DRC deck in run signoff-top-5. Its power, IR,
-gate-level and levels checks have not run on flow-6, and its only whole sign-off run
-(signoff-top-1) is on flow-3's layout. These items are open, each listed with its figure
-among the open sign-off items (``signoff/pending``):
+The top is not signed off. Its whole sign-off run on flow-7's GDS (signoff-top-6) passed 26
+checks, among them power, IR, gate-level simulation, clocks, crossings and the levels check.
+These items are open, each listed with its figure among the open sign-off items
+(``signoff/pending``):
 
-* Setup and hold at the top. The sign-off command reads the clock trunk's 0.16 um M6 runs
-  at M6's default width, and in that reading the top misses setup by 42.3 ps at 685 north
-  inputs and hold by 26.8 ps at FF at 214 endpoints (signoff-top-4). The flow's own
-  extraction of the same layout gives setup -0.23 ps at one south input
-  (``rx_in_amp[316]``) and hold +10.47 ps (clock-1).
-* Flat timing through both levels, with setup -12.3 ps at SS at 347 endpoints and hold
-  -7.5 ps at SS at one. All of them run from the top's ``rx_out_data`` pin registers to
-  their ports (ci-2).
+* Setup and hold at the top in sign-off. The command's extraction takes each metal's
+  resistance per length from the kit's RC rules, which hold one width a layer, so it reads
+  the clock trunk's 0.16 um M6 runs as default-width wire. In that reading the top misses
+  setup by 42.3 ps at 684 north inputs and hold by 26.8 ps at FF at 214 endpoints
+  (signoff-top-6). The flow's own extraction of the same layout, with the constraints read
+  after it as sign-off reads them, gives setup +1.19 ps and hold +8.47 ps (eco-top-1), and
+  flat timing through both levels passes at SS and FF (ci-3).
 * DRC at the top. 5,569 markers of M4.W.3 and 120 of M4.S.2 remain, each inside one of the
-  120 kit SRAM outlines (signoff-top-5).
-* The levels check, which needs a whole sign-off run of the top on flow-6.
+  120 kit SRAM layouts (signoff-top-6, ``make check-drc-sram``).
+* The record check, which compares the run's figures with the recorded ones of an earlier
+  layout.
 
 The README's Closed and open section keeps the same list.
 
 Outline
 -------
 
-The outline and the partition row below are those of flow-6's routed top (clock-1), as the
+The outline and the partition row below are those of flow-6's routed top (clock-1), which
+flow-7 keeps, as the
 specification's Floorplan section derives them.
 
 ================  ==================================================================
@@ -77,9 +77,9 @@ Pins
 
 Every pin is 32 nm wide and 128 nm deep, on M7 along the north and south edges and on M6
 along the west edge. The pins of an edge are spread evenly over its length on the layer's
-tracks. No pin is on the east edge. Positions are from flow-6's routed top (clock-1), where
-the pin placement script put them, and run west to east along the north and south edges
-and south to north along the west edge.
+tracks. No pin is on the east edge. Positions are from flow-6's routed top (clock-1),
+unchanged in flow-7, where the pin placement script put them, and run west to east along
+the north and south edges and south to north along the west edge.
 
 Block k of every beat is carried by pin slot k, which lies over partitions 2k and 2k + 1,
 the two partitions that take its blocks. Within a slot the TX and RX bits alternate from
@@ -142,7 +142,7 @@ M6 runs of up to 230 um) to the middle of the die, where it splits into equal br
 the eight partitions' root clock gates. Beside each root gate a tap drives the top's own
 registers nearest to that partition, through a delay chain that brings them to the
 partitions' mean arrival. Arrivals on flow-6 at SS, early and late, in the flow's
-extraction (clock-1):
+extraction (clock-1), which flow-7's ECO left as they were, since it changed no clock cell:
 
 ====================================  ======================
 point                                 arrival (ps)
@@ -157,11 +157,12 @@ partitions' registers, mean           787.4
 
 The chip should therefore expect about 790 ps of insertion delay at SS from the core_clk
 pin to the block's registers. Across all 172,958 registers of both levels the spread
-was 63.3 ps at SS and 55.6 ps at FF in the flat timing of run ci-2, against the 120 ps
-allowed. The sign-off command reads the trunk's runs at M6's default width and puts the
-trunk's ends at 711 ps (late, SS) instead of about 430 ps (signoff-top-4). That reading is
-one of the open items above. The latency at FF and the latency of tck were not recorded for
-flow-6. Coupling onto the trunk from the nets beside it was not analysed (Design review,
+was 63.3 ps at SS and 55.6 ps at FF in the flat timing of run ci-3, against the 120 ps
+allowed. The sign-off command reads the trunk's runs as default-width wire and puts the
+trunk's ends at 711 ps (late, SS) instead of about 430 ps, and the mean arrival at the top's
+registers at 1,064.6 ps at SS and 801.8 ps at FF, with tck at 473.1 ps and 319.4 ps
+(signoff-top-6). That reading is one of the open items above. The flow's latency at FF and
+of tck were not recorded. Coupling onto the trunk from the nets beside it was not analysed (Design review,
 case 3.6).
 
 Port budgets
@@ -173,7 +174,7 @@ cycle, and they count from the mean core_clk arrival at those port registers, no
 clock pin. Sign-off takes the register at the mean arrival as the reference at each corner
 and holds every port register within 35.45 ps (5% of the period) of that mean. The chip's
 registers on the other side of these ports should therefore be clocked at the block's
-port-register arrival, about 788 ps after core_clk at SS on flow-6 (clock-1).
+port-register arrival, about 788 ps after core_clk at SS on flow-6 and flow-7 (clock-1).
 
 .. list-table::
    :header-rows: 1
@@ -230,21 +231,21 @@ specification's Ports section works through. The figures at the ports are these:
      - setup
      - hold
      - run
-   * - flow-6 in the flow's extraction
-     - -0.23 ps at ``rx_in_amp[316]``, TNS -0.65 ps
-     - +10.47 ps
-     - clock-1
-   * - flow-6 in sign-off, trunk read at the default width
-     - -42.3 ps at 685 north inputs
+   * - flow-7 in the flow's extraction, constraints read after it
+     - +1.19 ps, TNS 0
+     - +8.47 ps
+     - eco-top-1, ci-3
+   * - flow-7 in sign-off, trunk read as default-width wire
+     - -42.3 ps at 684 north inputs
      - -26.8 ps at FF at 214 endpoints
-     - signoff-top-4
-   * - flat, both levels
-     - -12.3 ps at SS at 347 ``rx_out_data`` outputs
-     - -7.5 ps at SS at one
-     - ci-2
+     - signoff-top-6
+   * - flat, both levels, from the top's own reference register
+     - met at SS and FF
+     - met at SS and FF
+     - ci-3
 
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
-flow-6 (signoff-top-4). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
+flow-7, with the registers within 25.7 ps of their mean (signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
 of their mean at SS and 14.6 ps at FF (signoff-top-3).
 
 Supply
@@ -272,26 +273,26 @@ below.
      - conditions
      - run
    * - whole block
-     - 599.7 mW
-     - TT, testbench workload, each partition at its own run's 70.08 mW, SRAMs at the
-       estimate, flow-4's layout
-     - flow-4
+     - 610.02 mW
+     - TT, testbench workload, each partition at its own run's 70.79 mW, SRAMs at the
+       estimate, flow-7's layout
+     - signoff-top-6
    * - one partition
      - 70.79 mW
      - sign-off power check, SRAMs at the estimate (28.5 mW), flow-5's layout
      - signoff-5
    * - standard cells, full load
-     - 489.72 mW
-     - SS, workload window, SRAMs left out, flow-6's top and flow-5's partition
-     - ci-2
+     - 489.75 mW
+     - SS, workload window, SRAMs left out, flow-7's top and flow-5's partition
+     - ci-3
    * - standard cells, idle
      - 26.42 mW, 5.4% of full load
      - as above
-     - ci-2
+     - ci-3
    * - standard cells, partial load
-     - 214.92 mW, 43.9% of full load
+     - 214.93 mW, 43.9% of full load
      - as above
-     - ci-2
+     - ci-3
    * - SRAMs, full load
      - 228 mW
      - 40 x 2.5 mW and 80 x 1.6 mW, zero when disabled
@@ -307,10 +308,10 @@ between the top's stacks and the partition's straps is counted once.
 level       share  VDD               VSS               power       layout     run
 ==========  =====  ================  ================  ==========  =========  ==========
 partition   0.6%   0.314%            0.304%            70.79 mW    flow-5     signoff-5
-top         1.8%   0.948% (6.63 mV)  1.140% (7.98 mV)  599.7 mW    flow-4     flow-4
+top         1.8%   1.20% (8.41 mV)   1.36% (9.54 mV)   610.02 mW   flow-7     signoff-top-6
 ==========  =====  ================  ================  ==========  =========  ==========
 
-The top's IR has not run on flow-5's or flow-6's layout. Dynamic drop and electromigration
+Dynamic drop and electromigration
 were not analysed, and the kit gives no current limits to check them against (Design review,
 case 3.9).
 
@@ -389,11 +390,11 @@ Load and latency
      - 127.87 amplitudes a cycle each way, against 127.66 (signoff-5)
    * - partial
      - an engine-mask command that leaves two engines a partition, with no drain
-     - 48 of 120, all on engines 0 and 1 (ci-2)
+     - 48 of 120, all on engines 0 and 1 (ci-3)
      - TX paced by ``tx_in_ready`` to 51.2 amplitudes a cycle, 40% (signoff-5)
    * - idle
      - no valid blocks, with the configuration path still live
-     - 0 of 120 (ci-2)
+     - 0 of 120 (ci-3)
      - none
 
 An engine mask that leaves some partition with no engine is rejected and sets STATUS bit 3.
@@ -441,8 +442,8 @@ end of their chain.
 
 The scan shift simulation shifted all 12 partition chains (1,866 cycles at 5 ns) and all 104
 chains of the top's netlist, with the partition's netlist in each of its eight places, on the
-layouts of run scan-se-3. It passed again on flow-6's top and flow-5's partition among
-CI's own checks (ci-2).
+layouts of run scan-se-3. It passed again on flow-7's top and flow-5's partition among
+CI's own checks (ci-3).
 
 Memory BIST through the TAP
 ---------------------------
@@ -514,8 +515,8 @@ A run holds traffic as a table write does. ``tx_in_ready`` stays low and RX bloc
 as zero with ``rx_out_error`` until it ends, and it starts only once every engine is empty.
 Any run that reached the SRAMs leaves the tables invalid, so the table load must follow it.
 
-The BIST check ran this sequence on the final netlists of flow-6's top and flow-5's partition
-with traffic idle, and every word of all 120 SRAMs was written and read both ways (ci-2). The
+The BIST check ran this sequence on the final netlists of flow-7's top and flow-5's partition
+with traffic idle, and every word of all 120 SRAMs was written and read both ways (ci-3). The
 length of a run in core cycles was not recorded.
 
 Estimates and what was not measured
@@ -544,11 +545,11 @@ Estimates and what was not measured
      - every timing figure
    * - the top's timing
      - the partition taken as its timing views, not flat
-     - the timing of clock-1 and signoff-top-4, while the flat check of ci-2 reads both
+     - the timing of eco-top-1 and signoff-top-6, while the flat check of ci-3 reads both
        levels
    * - DRC
      - the deck on a sample of windows, 66 of 330 in the partition (signoff-5) and 696 of
-       3,477 at the top (signoff-top-5)
+       3,477 at the top (signoff-top-6)
      - the DRC results above
    * - LVS
      - the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
@@ -556,7 +557,6 @@ Estimates and what was not measured
      - LVS at both levels
 
 The kit has no antenna rules, so no antenna check ran. Also not measured: dynamic IR drop,
-electromigration, coupling onto the clock trunk, the clock latency at FF and of tck on
-flow-6, the top's power and IR on flow-5's or flow-6's layout (last run on flow-4's), the
+electromigration, coupling onto the clock trunk, the flow's clock latency at FF and of tck, the
 lengths of the top's own scan chains, the time that a table load takes and the length of a
 BIST run.

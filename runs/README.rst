@@ -428,3 +428,14 @@ give that figure.
      - 0
      - -
      - `ci-3 <ci-3.rst>`_
+   * - signoff-top-6
+     - top
+     - 1302d16 (flow-7, layout of eco-top-1)
+     - whole sign-off run: 26 checks passed; slack and two M4 rules open (tool rows), levels and record failed on stale rows
+     - -42.3
+     - -17,520
+     - -26.8
+     - -
+     - 5,689 (tool rows)
+     - -
+     - `signoff-top-6 <signoff-top-6.rst>`_

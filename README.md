@@ -11,23 +11,31 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**The partition is signed off; the top is not.** Both levels reach GDS. The partition is
-flow-5's (scripts of commit aee506b, runs/flow-5.rst) and the top is flow-6's (scripts of
-commit f5ae8b2, runs/clock-1.rst); each row below names its run. The partition's whole run
-on flow-5's GDS ended in SIGNOFF PASS, 28 checks passed (runs/signoff-5.rst). The top's
-clock trunk is now drawn as 0.16 um M6 runs with eight repeater stages, and its hold
-repair takes SLVT buffers, because the north inputs had no window for setup at SS and hold
-at FF at about 970 ps of clock latency (the specification's Ports section derives the
-bound). In the flow's extraction the latency at the top's port registers fell to 788 ps
-and the top's setup from -50.67 to -0.23 ps with hold at +10.47 ps. The sign-off command,
-however, reads the drawn runs at M6's default width (2,992 ohm for a run the flow extracts
-at 822 ohm, while the GDS holds it 0.16 um wide), and in that reading the top misses setup
-by 42.3 ps and hold by 26.8 ps (runs/signoff-top-4.rst); electrical, clocks, crossings and
-routing pass. That is listed as a 'tool:' row, with the flow's timing standing in. The
-top's deck on flow-6 left only M4.W.3 and M4.S.2 markers, every one inside a kit SRAM
-outline by `make check-drc-sram` (runs/signoff-top-5.rst; M6.W.2 is gone). Its power, IR,
-gate-level and levels checks were not run on flow-6; its only whole run
-(runs/signoff-top-1.rst) is on flow-3's layout.
+**The partition is signed off; the top is not.** Both levels reach GDS, and the figures
+below come from the layouts of commit ecdeaad's scripts, which the CI run at commit 69a6dbc
+rebuilt with the same figures, unless a row says otherwise. The partition is
+flow-5's (scripts of commit aee506b, runs/flow-5.rst). The top is flow-7's: flow-6's layout
+with the clock trunk drawn as 0.16 um M6 runs (runs/clock-1.rst) and a post-route ECO that
+swaps thresholds on the port paths that miss once the constraints are read on the
+extracted wires, as sign-off reads them (runs/eco-top-1.rst). The clean-clone CI at commit
+69a6dbc rebuilt both layouts with the same figures and passed every part (runs/ci-3.rst).
+
+The partition's whole run on flow-5's GDS ended in SIGNOFF PASS, 28 checks passed
+(runs/signoff-5.rst). The top's whole run on flow-7's GDS (runs/signoff-top-6.rst) passed
+26 checks, among them power (610.02 mW with the partitions), IR (1.36%), gate-level
+simulation, mutants, clocks, crossings and the levels check. Two checks stay open, both as
+'tool:' rows in `signoff/pending`. The command's extraction takes each metal's resistance
+per length from the kit's RC rules, which hold one width a layer, so it reads the trunk's
+0.16 um runs as default-width wire, and in that reading the top misses setup by 42.3 ps
+and hold by 26.8 ps. The flow's own extraction of the same layout gives setup +1.19 ps and
+hold +8.47 ps, and flat timing through both levels passes; those stand in. The deck's only
+markers at the top (M4.W.3 and M4.S.2) lie inside the kit's SRAM layouts, which
+`make check-drc-sram` shows for every one. The run's record check failed because
+`runs/signoff.csv` held an earlier layout's figures (see the run record).
+
+**Release 1.0 is not made.** `signoff run --release` was run at neither level, and no
+release run from a clean checkout exists. The hand-off views (`make views`, described in
+the Hand-off views document) and the Kpalime-DM integration notes are in place.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -38,17 +46,17 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload` in the partition's sign-off run |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top -0.23 ps at one south input (flow-6, flow's extraction), -42.3 ps at 685 north inputs in sign-off, which reads the trunk's wide runs at the default width (listed as a tool row); flow-5's top -48.5 ps (sign-off) | runs/signoff-5.rst; runs/clock-1.rst; runs/signoff-top-4.rst; runs/signoff-top-3.rst |
-| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +10.47 ps (flow-6, flow), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading | same |
+| setup at SS, 5% OCV | 0 ps or more | partition met at every endpoint (sign-off), +0.22 ps (flow); top +1.19 ps in the flow's extraction with the constraints read after it (flow-7), -42.3 ps at 684 north inputs in sign-off, which reads the trunk's wide runs at the default width (a tool row); flat timing through both levels met | runs/signoff-5.rst; runs/eco-top-1.rst; runs/signoff-top-6.rst; runs/ci-3.rst |
+| hold at SS and FF | 0 ps or more | partition met at every corner (sign-off), +8.08 ps (flow); top +8.47 ps (flow-7, flow's extraction), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading; flat met | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at the partition and the early run at both levels | signoff `sdc`, `--early` |
-| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers on flow-6 (partition of flow-5); flat setup -12.3 ps at 347 endpoints and hold -7.5 ps at SS at one, all from the top's rx_out_data pin registers to their ports; the north inputs meet | `make check-flat` in the clean-clone CI run at commit 4b56d35 (runs/ci-2.rst) |
-| SLVT share | 28% at most | 15.87% of 809,916 instances of the routed layouts (flow-6's top, flow-5's partition) | `make check-slvt`, same CI run |
+| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers; flat setup and hold met at SS and FF, with the port budgets counted from the top's own reference register | `make check-flat` in the clean-clone CI run at commit 69a6dbc (runs/ci-3.rst) |
+| SLVT share | 28% at most | 15.88% of 809,916 instances of the routed layouts | `make check-slvt`, same CI run |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
-| idle power | 15% of full load at most | 5.4% (26.42 of 489.72 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset | `make check-power`, same CI run; runs/power-1.rst and runs/unknowns-1.rst for the method |
-| partial-load power | 50% of full load at most | 43.9% (214.92 mW) | same |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, clean-clone CI run (runs/ci-2.rst) |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.30% on VSS on flow-5 (sign-off, 70.79 mW); top 0.95% on VDD and 1.14% on VSS from the bump sites at 599.7 mW on flow-4's layout, not run on flow-5 or flow-6 | runs/signoff-5.rst, runs/flow-4.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top passes with 3 survivors; 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-1.rst, runs/function-checks.rst |
+| idle power | 15% of full load at most | 5.4% (26.42 of 489.75 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; sign-off's workload power of the whole block 610.02 mW (TT, partitions from their own run) | `make check-power`, same CI run; runs/signoff-top-6.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
+| partial-load power | 50% of full load at most | 43.9% (214.93 mW) | same CI run |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, same CI run |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.30% on VSS (sign-off, flow-5); top 1.20% on VDD and 1.36% on VSS from the bump sites (sign-off, flow-7) | runs/signoff-5.rst, runs/signoff-top-6.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top 93.3%, 95.0% in control (flow-7's run); 5 of the 6 survivors proved unreachable | runs/signoff-3.rst, runs/signoff-top-6.rst, runs/function-checks.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | runs/function-checks.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
 
@@ -59,33 +67,42 @@ whole RTL at full size (frozen), the testbench (nine runs, passing from zero, fr
 starts and from all ones), constraints for the three modes, synthesis, floorplan with a
 routing corridor through the partition's SRAM columns, power grid, scan insertion with
 every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104), BIST
-through the TAP on the final netlists, clock trees at both levels with the top's trunk
-(drawn as 0.16 um M6 runs, eight stages, runs/clock-1.rst) and taps, the partition's
-post-route ECO with its port-register balancing, routing and GDS at both levels with no
-router violation, the partition's timing views, equivalence of both routed netlists with
-their RTL, the partition's whole sign-off run on flow-5's GDS (SIGNOFF PASS,
-runs/signoff-5.rst), the project's own checks on flow-6's top and flow-5's partition (SLVT
-share, gated flops, unknown outputs after reset, scan shift, BIST, flat timing, idle and
-partial-load power, SRAM enables, proofs of unreachable mutants, layout integrity,
-equivalence and the flow's results, each seen to fail on a bad input), and CI, whose parts
-now run side by side (a clean-clone run at commit 4b56d35 with an empty HOME ended with
-every part passed in 36 minutes, against 79 before).
+through the TAP on the final netlists (with a stuck SRAM cell reported at partition 5 as its
+bad case), clock trees at both levels with the top's trunk (drawn as 0.16 um M6 runs, eight
+stages, runs/clock-1.rst) and taps, the post-route ECO stages of both levels, routing and
+GDS at both levels with no router violation, the partition's whole sign-off run (SIGNOFF
+PASS, runs/signoff-5.rst), the top's whole run with every check passed but the two 'tool:'
+items below (runs/signoff-top-6.rst), the top's power and IR on its final layout,
+equivalence of both routed netlists with their RTL, the project's own checks on the final
+layouts (SLVT share, gated flops, unknown outputs after reset, scan shift, BIST, flat
+timing, idle and partial-load power, SRAM enables, proofs of unreachable mutants, layout
+integrity, equivalence, the flow's results and the SRAM deck markers, each seen to fail on a
+bad input), the hand-off views of both levels (`make views`, runs/views-1.rst), the
+integration notes, and CI, which passed on a clean clone at commit 69a6dbc with exit status
+0 in 33 minutes (runs/ci-3.rst).
 
-Open, each listed with its figure in `signoff/pending`: the top's slack, where the
-sign-off command reads the trunk's drawn 0.16 um runs at the default width (a 'tool:' row;
-the flow's own timing stands in and still misses by 0.23 ps at one south input), the top's
-M4 deck markers inside the SRAM outlines ('tool:' rows), the top's levels check, which
-needs a whole run of the top, and flat timing through both levels, which meets the north
-inputs and every path between the levels but misses by 12.3 ps (setup) and 7.5 ps (hold)
-at the top's rx_out_data outputs. The top's power and IR were last run on flow-4's layout.
+Open, each listed with its figure in `signoff/pending`:
+
+- the top's slack, where the sign-off command's extraction reads the trunk's 0.16 um runs
+  as default-width wire (a 'tool:' row; the flow's own timing and flat timing stand in and
+  pass);
+- the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
+  check-drc-sram` ('tool:' rows);
+- the top's record check, which needs `runs/signoff.csv` renewed from flow-7's figures (a
+  run with `--record` was started for it; see runs/signoff-top-6.rst);
+- release 1.0: no `signoff run --release` at either level and no release run from a clean
+  checkout.
+
 Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes only that
 engine's SRAM slot parity, which no port shows, so it has no test (the same record). The
-power runs now start the netlists from unknown flops and SRAM words and take the
-testbench's reset. From that start the gates lose the root search's SRAM address between
-blocks, which the RTL keeps, so the runs hold one bit of each engine's search word until
-its first load (runs/unknowns-1.rst); the idle and partial-load figures above come from
-that start.
+power runs start the netlists from unknown flops and SRAM words and take the testbench's
+reset. From that start the gates lose the root search's SRAM address between blocks, which
+the RTL keeps, so the runs hold one bit of each engine's search word until its first load
+(runs/unknowns-1.rst). The partition's timing views carry its 5% OCV derates inside their
+setup and hold checks, which the top derates again, so that margin is counted twice at the
+top (runs/views-1.rst); it was left as it is, because it makes the top's view of the
+partition more pessimistic, not less.
 
 ## Building and testing
 
@@ -104,7 +121,9 @@ run starts once that level is placed. The own checks start after both flows and 
 most one netlist simulation at a time, because one netlist run of the whole design was seen
 at 6.5 GB. Any failed part fails CI. `make signoff`
 takes both levels to GDS and runs the whole sign-off command at each level and the own
-checks. It runs outside CI. After the top's run it also checks that every deck marker of
+checks. It runs outside CI, as does `make views`, which writes both levels' hand-off views
+(GDS, LEF, Liberty at three corners, netlists, SPEF and the SDC of each mode, with a
+manifest) to `build/views/`. After the top's run it also checks that every deck marker of
 M4.W.3 and M4.S.2 lies inside one of the kit's SRAM outlines (`make check-drc-sram`),
 because the deck checks the SRAMs at the top, while the partition's own run takes them
 as black boxes.

@@ -46,8 +46,8 @@ These items are open, each listed with its figure among the open sign-off items
   flat timing through both levels passes at SS and FF (ci-3).
 * DRC at the top. 5,569 markers of M4.W.3 and 120 of M4.S.2 remain, each inside one of the
   120 kit SRAM layouts (signoff-top-6, ``make check-drc-sram``).
-* The record check, which compares the run's figures with the recorded ones of an earlier
-  layout.
+* The record check, which compared the run's figures with those of an earlier layout. They
+  were renewed from flow-7 afterwards (signoff-top-6), and no whole run has read them since.
 
 The README's Closed and open section keeps the same list.
 

@@ -61,3 +61,13 @@ only thresholds. ``make check-drc-sram`` on this run's deck output::
     pass drc-sram M4.S.2: 120 markers, each inside one of 120 SRAM outlines
 
 Both stay 'tool:' rows in signoff/pending. The pending row of the levels check is removed.
+
+Record
+------
+
+``signoff run signoff/kpalime_dm.toml --only bench,design,structure,size,power,slack --record
+-j 8`` (12 minutes) and ``--only placement --record -j 4`` on the same layout wrote flow-7's
+figures into runs/signoff.csv: power 610.021 mW (new), setup -0.042286 ns, hold
+-0.026805 ns, synthesis cells 16,786, cell area 7,113.25 um2 and the idle window's end at
+2,297.1 ns. Both ended SIGNOFF PARTIAL, the first with slack open as above. A whole run on
+this record was not made, so the record check's pass is not shown by a run.

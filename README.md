@@ -31,7 +31,8 @@ and hold by 26.8 ps. The flow's own extraction of the same layout gives setup +1
 hold +8.47 ps, and flat timing through both levels passes; those stand in. The deck's only
 markers at the top (M4.W.3 and M4.S.2) lie inside the kit's SRAM layouts, which
 `make check-drc-sram` shows for every one. The run's record check failed because
-`runs/signoff.csv` held an earlier layout's figures (see the run record).
+`runs/signoff.csv` held an earlier layout's figures, which runs with `--record` then renewed
+(see the run record).
 
 **Release 1.0 is not made.** `signoff run --release` was run at neither level, and no
 release run from a clean checkout exists. The hand-off views (`make views`, described in
@@ -88,8 +89,9 @@ Open, each listed with its figure in `signoff/pending`:
   pass);
 - the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
   check-drc-sram` ('tool:' rows);
-- the top's record check, which needs `runs/signoff.csv` renewed from flow-7's figures (a
-  run with `--record` was started for it; see runs/signoff-top-6.rst);
+- the top's record check failed in the whole run on an earlier layout's figures; they were
+  renewed from flow-7 by runs with `--record` (runs/signoff-top-6.rst), and no whole run has
+  read them since;
 - release 1.0: no `signoff run --release` at either level and no release run from a clean
   checkout.
 

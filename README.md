@@ -23,7 +23,9 @@ extracted wires, as sign-off reads them (runs/eco-top-1.rst). The clean-clone CI
 The partition's whole run on flow-5's GDS ended in SIGNOFF PASS, 28 checks passed
 (runs/signoff-5.rst). The top's whole run on flow-7's GDS (runs/signoff-top-6.rst) passed
 26 checks, among them power (610.02 mW with the partitions), IR (1.36%), gate-level
-simulation, mutants, clocks, crossings and the levels check. Two checks stay open, both as
+simulation, mutants, clocks and crossings. Its levels check found the partition's passing
+run on the same GDS and failed only on the pending row that had said it would not, which
+is now removed. Two checks stay open, both as
 'tool:' rows in `signoff/pending`. The command's extraction takes each metal's resistance
 per length from the kit's RC rules, which hold one width a layer, so it reads the trunk's
 0.16 um runs as default-width wire, and in that reading the top misses setup by 42.3 ps

@@ -154,8 +154,9 @@ $(eval $(call flow_stage,route,cts))
 $(eval $(call flow_stage,finish,eco))
 
 # Post-route ECO on the routed database. Its result takes the place of 5_route.odb, which the
-# finish stage reads (and its constraints, where it writes them, of 5_route.sdc), and it always starts again from the route stage's own 5_3_fillcell.odb. A
-# level without an ECO script passes its routed database on as it is.
+# finish stage reads, and its constraints, where it writes them, take the place of 5_route.sdc.
+# It always starts again from the route stage's own 5_3_fillcell.odb. A level without an ECO
+# script passes its routed database on as it is.
 $(FLOW_WORK)/%/stamps/eco.sha: $(FLOW_WORK)/%/stamps/route.done FORCE
 	$(call stamp,$@,$(call flow_inputs,$*) $(ECO_SCRIPT_$*) $<,eco $(FLOW_SETTINGS))
 

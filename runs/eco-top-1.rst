@@ -72,3 +72,12 @@ Not changed
 
 The sign-off command still reads the trunk's wide runs at M6's default width, so its
 slack check stays a 'tool:' row (signoff/pending); the flow's figures above stand in.
+
+Picture
+-------
+
+runs/kpalime_dm_final.png is drawn from flow-7's 6_final.gds by
+``flow/scripts/layout_picture.py GDS PNG --width 2400 --layers M6,M7 --macro-lef`` with the
+kit's two fakeram LEFs (the trunk and branches on M6 and M7, the 120 SRAMs filled, the
+partitions outlined). runs/shaping_partition_final.png is drawn the same way from flow-5's
+partition GDS with ``--width 1200 --layers M4,M5``.

@@ -1,9 +1,14 @@
 """Picture of a routed layout, from its GDS, for the run records."""
 
 import argparse
+import sys
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
+from drc_sram_markers import read_sizes  # noqa: E402
 
 # ASAP7 routing layers (GDS layer, datatype 0)
 METALS = {
@@ -49,16 +54,7 @@ view.insert_layer(view.end_layers(), outline)
 
 # The SRAMs are drawn as filled outlines of their LEF size, and cells that the GDS holds only by
 # name are hidden, since KLayout's named frames for them have labels that run off the picture.
-sizes = {}
-for path in arguments.macro_lef:
-    with open(path) as lef:
-        name = None
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                name = words[1]
-            elif words[:1] == ["SIZE"] and name:
-                sizes[name] = (float(words[1]), float(words[3]))
+sizes = read_sizes(arguments.macro_lef)
 layout = view.cellview(0).layout()
 macro_layer = layout.layer(MACRO, 0)
 for cell in layout.each_cell():

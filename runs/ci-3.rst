@@ -35,4 +35,5 @@ Standard-cell power at SS with both levels' extracted parasitics, SRAMs left out
     idle      26.42    5.4%
 
 Commits after 69a6dbc change the layout pictures and their script (which CI does not run),
-run records, the specification's text and the README.
+a comment in the Makefile, run records, runs/signoff.csv, the specification's text, the
+integration notes and the README.

@@ -43,6 +43,19 @@ recorded at all, setup moved from the recorded -240.4 ps to -42.3 ps, and cell a
 synthesis cells and the idle window moved by more than 2%. A run with
 ``--only bench,design,structure,size,power,slack --record`` renews them (below).
 
+Before and after
+----------------
+
+=========================  =====================================  ==========================
+check                      flow-6 (signoff-top-4, -5, --only)     flow-7 (this whole run)
+=========================  =====================================  ==========================
+slack, setup SS            -42.3 ps, 685 endpoints                -42.3 ps, 684 endpoints
+slack, hold FF             -26.8 ps, 214 endpoints                -26.8 ps, 214 endpoints
+drc                        5,569 M4.W.3, 120 M4.S.2               the same
+power, ir, gatesim         not run                                pass (610.02 mW, 1.36%)
+mutants, levels            not run                                pass; levels on its row
+=========================  =====================================  ==========================
+
 Slack and the deck
 ------------------
 

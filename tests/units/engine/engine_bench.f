@@ -3,6 +3,7 @@ rtl/sim/icg_cell.sv
 rtl/sim/fakeram_256x64.sv
 rtl/sim/fakeram7_128x64.sv
 rtl/clock_gate.sv
+rtl/reset_watch.sv
 rtl/sram_256x64.sv
 rtl/sram_128x64.sv
 rtl/shaping_tables.sv

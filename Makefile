@@ -285,14 +285,17 @@ early-%: FORCE
 
 # The whole sign-off: both levels from the sources to GDS, the partition's views before the top,
 # the sign-off command at each level, the partition first, the top's SRAM markers and the project's
-# own checks. It runs outside CI. A level's run writes build/signoff/LEVEL.
+# own checks. It runs outside CI. A level's run writes build/signoff/LEVEL. SIGNOFF_RUN_FLAGS goes
+# to both runs: --release makes them the release runs, with the release bars and nothing open.
+# SIGNOFF_CORES_LEVEL sets a level's cores, as for the checks above.
+SIGNOFF_RUN_FLAGS ?=
 signoff: | $(BUILD)
 	$(MAKE) --no-print-directory gds-partition
 	$(MAKE) --no-print-directory views-partition
 	$(MAKE) --no-print-directory gds-top
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(FLOW_CORES); \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(call signoff_cores,$(PARTITION)) $(SIGNOFF_RUN_FLAGS); \
 	partition=$$?; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_CORES); \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(call signoff_cores,$(TOP)) $(SIGNOFF_RUN_FLAGS); \
 	top=$$?; \
 	$(MAKE) --no-print-directory check-drc-sram; \
 	markers=$$?; \
@@ -428,7 +431,7 @@ FORCE:
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat \
-  check-mutants check-power check-sram-enable
+  check-mutants check-engine check-power check-sram-enable
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -449,7 +452,7 @@ CHECK_CLOCKS_$(TOP) := core_clk tck
 # run leaves its verdict in VERDICTS, and the summary fails on any verdict that is not a pass and on
 # a run that left none.
 VERDICTS := $(CHECKS)/verdicts
-BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat power sram-enable drc-sram
+BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat engine power sram-enable drc-sram
 OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
 BAD_RUNS := $(addprefix bad-,$(BAD_CHECKS))
 CHECK_INPUTS = $(SRAM_LIBS) $(foreach level,$(LEVELS),$(CHECKS)/layout/$(level).v $(CHECKS)/final/$(level).v $(FLAT)/$(level).v)
@@ -516,6 +519,15 @@ $(CHECKS)/layout/%.v: $(check_input_force)
 # The script then runs each proof on a bad input, which must fail.
 check-mutants:
 	sh tests/units/mutants/run.sh
+
+# One engine against the model's vectors, with its clock gate closed while the engine is disabled
+# and empty. The top's testbench reads ports only and cannot see that gate; the bad input is the
+# engine with its gate's test enable held high, the survivor of the sign-off command's top draw.
+check-engine:
+	sh tests/units/engine/run.sh $(CHECKS)/engine
+
+check-engine-bad:
+	sh tests/units/engine/run.sh $(CHECKS)/engine-bad gate-open
 
 # SLVT share of standard-cell instances
 SLVT_INPUTS ?= $(call layout_or_netlist,$(PARTITION)) $(call layout_or_netlist,$(TOP))
@@ -869,6 +881,7 @@ BAD_EXPECT_flow := FAIL flow bad setup
 BAD_EXPECT_integrity := constraints match nothing
 BAD_EXPECT_layout := 3 signal nets without wires
 BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
+BAD_EXPECT_engine := engine clock ran 10 times while disabled and empty
 BAD_EXPECT_power := FAIL power: partial power
 BAD_EXPECT_sram-enable := first: idle: partition 0 engine 0
 BAD_EXPECT_drc-sram := M4.W.3 marker (40.0, 15.0) to (40.0, 15.072) lies outside every SRAM outline

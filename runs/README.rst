@@ -439,3 +439,14 @@ give that figure.
      - 5,689 (tool rows)
      - -
      - `signoff-top-6 <signoff-top-6.rst>`_
+   * - engine-gate-1
+     - engine
+     - 14da22a
+     - unit bench with its clock-gate check made an own check; the gate-open mutant fails it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `engine-gate-1 <engine-gate-1.rst>`_

@@ -20,7 +20,7 @@ check-engine`` now runs it among the own checks (commit 14da22a). Its bad input,
 which the gate's test enable is tied high, which is the drawn mutant on the engine; the
 RTL and the draw are unchanged.
 
-Runs on commit 14da22a's tree, Verilator 5.046, 24 December::
+Runs on commit 14da22a's tree, Verilator 5.046, 23 December::
 
     make own-check-engine    pass check-engine (3,428 checks passed, 0 failed; the corrupted
                              table word fails 323 of them, as it must), 40 s

@@ -450,3 +450,25 @@ give that figure.
      - -
      - -
      - `engine-gate-1 <engine-gate-1.rst>`_
+   * - release-1
+     - both
+     - a5448c3 (flow-5 partition, flow-7 top, rebuilt)
+     - release run from a clean checkout: partition SIGNOFF PASS (29 checks); top SIGNOFF FAIL on its two tool rows only (28 passed, levels and record among them)
+     - +3.37 / -42.3
+     - -
+     - +7.69 / -26.8
+     - -
+     - 0 / 5,689 (tool rows)
+     - -
+     - `release-1 <release-1.rst>`_
+   * - ci-4
+     - both
+     - a5448c3
+     - clean-clone CI of the release commit, exit 0, 46 minutes beside the top's release run; 13 own checks pass, 15 bad inputs caught
+     - +0.22 / +1.19
+     - 0 / 0
+     - +8.08 / +8.47
+     - -
+     - 0
+     - -
+     - `ci-4 <ci-4.rst>`_

@@ -106,3 +106,15 @@ SRAM markers and own checks
 
     pass drc-sram M4.W.3: 5569 markers, each inside one of 120 SRAM outlines
     pass drc-sram M4.S.2: 120 markers, each inside one of 120 SRAM outlines
+
+The own checks (``make checks``), 04:41 to 05:10: 13 passed, 0 failed (check-slvt,
+check-gating, check-known, check-scan, check-scan-top, check-bist, equiv, equiv-layout,
+check-flat, check-mutants, check-engine, check-power, check-sram-enable). Power at SS with
+both levels' parasitics, SRAMs left out: full 489.75 mW, partial 214.93 mW (43.9%), idle
+26.42 mW (5.4%), the figures of runs/ci-4.rst.
+
+``make signoff`` then ended with exit status 2 (make's error for the target), as its recipe
+fails whenever one level's run does not pass: here the top's release run, and nothing
+else. Release 1.0 therefore signs off the partition and not the top; the top's two open
+items keep their 'tool:' rows in ``signoff/pending`` and their stand-ins, which all passed in
+this run.

@@ -34,4 +34,4 @@ free memory fell under 4 GB, so that the release run kept its memory; it never a
 
   and SRAM enables (none in idle, only engines 0 and 1 at partial load).
 
-Commits after a5448c3 change run records, the README and runs/signoff.csv only.
+Commits after a5448c3 change run records, the README and the pending rows' citations only.

@@ -99,6 +99,26 @@ mutants 28 of 30 and 19 of 20 in control with survivors 19, 27 and 100 as before
 engine gate that ``make check-engine`` now catches, runs/engine-gate-1.rst); coverage 99.5%
 of lines and 97.9% of branches; the throughput goals 127.87 amplitudes a cycle each way.
 
+Before and after
+----------------
+
+=====================  ==============================  ==============================
+check                  last whole runs                 release-1
+=====================  ==============================  ==============================
+partition verdict      SIGNOFF PASS, 28 checks         SIGNOFF PASS, 29 checks (record
+                       (signoff-5, -j 5, 168 min)      too), release true, -j 7, 94 min
+partition slack        setup +3.4 ps, hold +7.7 ps     setup +3.37 ps, hold +7.69 ps
+partition IR           0.314% / 0.304%                 0.314% / 0.304%
+top verdict            SIGNOFF FAIL: levels and        SIGNOFF FAIL: slack and drc,
+                       record failed, slack and drc    the two tool items alone
+                       open (signoff-top-6, -j 5)      (-j 8, 170 min)
+top levels             failed on its stale row         pass
+top record             20 of 26                        27 of 27
+top slack              -42.3 ps at 684 / -26.8 at 214  the same
+top drc                5,569 M4.W.3, 120 M4.S.2        the same
+top power, IR          610.02 mW, 1.36%                610 mW, 1.36%
+=====================  ==============================  ==============================
+
 SRAM markers and own checks
 ---------------------------
 

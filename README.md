@@ -51,7 +51,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at both levels; port registers within 25.7 ps (top) and 27.8 ps (partition) of their mean against 35.45 ps | signoff `sdc` and `clocks`, runs/release-1.rst |
 | clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers; flat setup and hold met at SS and FF, with the port budgets counted from the top's own reference register | `make check-flat` in the clean-clone CI run of the release commit (runs/ci-4.rst) |
 | SLVT share | 28% at most | 15.88% of 809,916 instances of the routed layouts | `make check-slvt`, runs/ci-4.rst |
-| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating` |
+| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/ci-4.rst |
 | idle power | 15% of full load at most | 5.4% (26.42 of 489.75 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; sign-off's workload power of the whole block 610 mW (TT, partitions from their own run) | `make check-power`, runs/ci-4.rst; runs/release-1.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
 | partial-load power | 50% of full load at most | 43.9% (214.93 mW) | `make check-power`, runs/ci-4.rst |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/ci-4.rst |
@@ -89,10 +89,10 @@ Open, each listed with its figure in `signoff/pending`:
   as default-width wire (a 'tool:' row; the flow's own timing and flat timing stand in and
   pass);
 - the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
-  check-drc-sram` ('tool:' rows);
+  check-drc-sram` ('tool:' rows).
 
-so the top's release run ends in SIGNOFF FAIL on exactly these items, and release 1.0 signs
-off the partition and not the top.
+The top's release run ends in SIGNOFF FAIL on exactly these items, so release 1.0 signs off
+the partition and not the top.
 
 Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes only that

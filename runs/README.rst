@@ -472,3 +472,14 @@ give that figure.
      - 0
      - -
      - `ci-4 <ci-4.rst>`_
+   * - slack-retry-1
+     - top
+     - a5448c3 (release layout)
+     - sign-off ``--only slack`` again on the release build: the same setup and hold misses, the trunk's run still read at 2,992 ohm against the flow's 822
+     - -42.3
+     - -
+     - -26.8
+     - -
+     - -
+     - -
+     - `slack-retry-1 <slack-retry-1.rst>`_

@@ -431,7 +431,7 @@ FORCE:
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 OWN_CHECKS := check-slvt check-gating check-known check-scan check-scan-top check-bist equiv equiv-layout check-flat \
-  check-mutants check-engine check-power check-sram-enable
+  check-mutants check-engine check-tap check-dematcher check-top-smoke check-power check-sram-enable
 
 # a level's latest layout as DEF or database, or its synthesized netlist before it is placed
 layout_or_netlist = $(firstword $(wildcard $(addprefix $(call flow_results,$(1))/,6_final.def 3_place.def)) \
@@ -452,7 +452,8 @@ CHECK_CLOCKS_$(TOP) := core_clk tck
 # run leaves its verdict in VERDICTS, and the summary fails on any verdict that is not a pass and on
 # a run that left none.
 VERDICTS := $(CHECKS)/verdicts
-BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat engine power sram-enable drc-sram
+BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat engine tap dematcher top-smoke power \
+  sram-enable drc-sram
 OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
 BAD_RUNS := $(addprefix bad-,$(BAD_CHECKS))
 CHECK_INPUTS = $(SRAM_LIBS) $(foreach level,$(LEVELS),$(CHECKS)/layout/$(level).v $(CHECKS)/final/$(level).v $(FLAT)/$(level).v)
@@ -528,6 +529,30 @@ check-engine:
 
 check-engine-bad:
 	sh tests/units/engine/run.sh $(CHECKS)/engine-bad gate-open
+
+# TAP and BIST sequencer driven as a 1149.1 host. The bad input clears the sequencer's last
+# request value in a core reset, so a request still high after the reset starts BIST again.
+check-tap:
+	sh tests/units/tap/run.sh $(CHECKS)/tap
+
+check-tap-bad:
+	sh tests/units/tap/run.sh $(CHECKS)/tap-bad seen-cleared
+
+# Dematcher with its SRAMs against the model's cases. The bad input flags a first half of
+# exactly 14, which is legal.
+check-dematcher:
+	sh tests/units/dematcher/run.sh $(CHECKS)/dematcher
+
+check-dematcher-bad:
+	sh tests/units/dematcher/run.sh $(CHECKS)/dematcher-bad half-limit
+
+# Smoke run of the whole top RTL, about two minutes of build on four cores. The bad input is a
+# mask check that skips partition 7.
+check-top-smoke:
+	sh tests/units/top/run.sh $(CHECKS)/top-smoke
+
+check-top-smoke-bad:
+	sh tests/units/top/run.sh $(CHECKS)/top-smoke-bad mask-seven
 
 # SLVT share of standard-cell instances
 SLVT_INPUTS ?= $(call layout_or_netlist,$(PARTITION)) $(call layout_or_netlist,$(TOP))
@@ -882,6 +907,9 @@ BAD_EXPECT_integrity := constraints match nothing
 BAD_EXPECT_layout := 3 signal nets without wires
 BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
 BAD_EXPECT_engine := engine clock ran 10 times while disabled and empty
+BAD_EXPECT_tap := BIST started after a core reset with no new instruction
+BAD_EXPECT_dematcher := FAIL case 1: got 1 00000000000000000000, expected 0 d45216d4ffffffffffff
+BAD_EXPECT_top-smoke := FAIL mask refused, previous kept (cycle 3252)
 BAD_EXPECT_power := FAIL power: partial power
 BAD_EXPECT_sram-enable := first: idle: partition 0 engine 0
 BAD_EXPECT_drc-sram := M4.W.3 marker (40.0, 15.0) to (40.0, 15.072) lies outside every SRAM outline

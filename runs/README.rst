@@ -483,3 +483,14 @@ give that figure.
      - -
      - -
      - `slack-retry-1 <slack-retry-1.rst>`_
+   * - unit-benches-1
+     - units
+     - ee949e2 and the scripts of its next commit
+     - the TAP, dematcher and top smoke benches under make, each passing and each caught on its bad input
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `unit-benches-1 <unit-benches-1.rst>`_

@@ -18,12 +18,8 @@ python3 tests/units/engine/make_engine_vectors.py "$out/vectors"
 
 files=tests/units/engine/engine_bench.f
 if [ "$variant" = gate-open ]; then
-  sed "/u_engine_gate (/,/);/ s/\.test_en(test_mode)/.test_en(1'b1)/" rtl/shaping_engine.sv > "$out/shaping_engine.sv"
-  changed=$(diff rtl/shaping_engine.sv "$out/shaping_engine.sv" | grep -c '^<' || true)
-  if [ "$changed" != 1 ]; then
-    echo "the gate-open copy of the engine changes $changed lines, not one"
-    exit 2
-  fi
+  sh tests/units/one_line_copy.sh rtl/shaping_engine.sv \
+    "/u_engine_gate (/,/);/ s/\.test_en(test_mode)/.test_en(1'b1)/" "$out/shaping_engine.sv"
   sed "s|^rtl/shaping_engine.sv$|$out/shaping_engine.sv|" tests/units/engine/engine_bench.f > "$out/engine_bench.f"
   files=$out/engine_bench.f
 elif [ "$variant" != rtl ]; then

@@ -76,9 +76,9 @@ items below (the same record), the top's power and IR on its final layout,
 equivalence of both routed netlists with their RTL, the project's own checks on the final
 layouts (SLVT share, gated flops, unknown outputs after reset, scan shift, BIST, flat
 timing, idle and partial-load power, SRAM enables, proofs of unreachable mutants, the
-engine's unit bench with its clock-gate check, layout
-integrity, equivalence, the flow's results and the SRAM deck markers, each seen to fail on a
-bad input), the hand-off views of both levels (`make views`, runs/views-1.rst, written
+engine's unit bench with its clock-gate check, the TAP, dematcher and top smoke unit
+benches (runs/unit-benches-1.rst), layout integrity, equivalence, the flow's results and
+the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both levels (`make views`, runs/views-1.rst, written
 again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
 checkout (runs/release-1.rst), and CI, which passed on a clean clone of that commit with exit
 status 0 in 46 minutes beside the top's release run (runs/ci-4.rst).
@@ -86,8 +86,9 @@ status 0 in 46 minutes beside the top's release run (runs/ci-4.rst).
 Open, each listed with its figure in `signoff/pending`:
 
 - the top's slack, where the sign-off command's extraction reads the trunk's 0.16 um runs
-  as default-width wire (a 'tool:' row; the flow's own timing and flat timing stand in and
-  pass);
+  as default-width wire (a 'tool:' row, tried again with the same figures in
+  runs/slack-retry-1.rst, which also sets out the three trunk designs; the flow's own timing
+  and flat timing stand in and pass);
 - the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
   check-drc-sram` ('tool:' rows).
 

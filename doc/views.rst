@@ -95,7 +95,9 @@ What they leave out
   antenna values.
 * The models are written with the level's own 5% OCV derates in effect, and these reach
   the setup, hold, pulse-width and period checks but not the clock-to-output or clock tree
-  arcs. A level above that derates the block's checks again counts that margin twice. The
+  arcs. The top's constraints derate cell and net delays only, which leaves the models'
+  checks as written, so the partition's derates count once there. A level above that also
+  derates timing checks (``set_timing_derate -cell_check``) would count them twice. The
   size of the effect is given in the run record of the first hand-off.
 * All three corners' models of a level use the same library name (the level's), so a tool
   that loads two corners in one session warns that the library was read before.

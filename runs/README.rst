@@ -494,3 +494,14 @@ give that figure.
      - -
      - -
      - `unit-benches-1 <unit-benches-1.rst>`_
+   * - views-2
+     - partition views
+     - a5448c3 (release views)
+     - the top's derates read against the views' checks in OpenSTA: checks unchanged by cell and net derates, so the partition's derates count once at the top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `views-2 <views-2.rst>`_

@@ -104,9 +104,9 @@ power runs start the netlists from unknown flops and SRAM words and take the tes
 reset. From that start the gates lose the root search's SRAM address between blocks, which
 the RTL keeps, so the runs hold one bit of each engine's search word until its first load
 (runs/unknowns-1.rst). The partition's timing views carry its 5% OCV derates inside their
-setup and hold checks, which the top derates again, so that margin is counted twice at the
-top (runs/views-1.rst); it was left as it is, because it makes the top's view of the
-partition more pessimistic, not less.
+setup and hold checks (runs/views-1.rst). The top's constraints derate cell and net delays
+only, which leaves a model's checks as written, so those derates count once at the top
+(runs/views-2.rst); a level above that also derates timing checks would count them twice.
 
 ## Building and testing
 

@@ -505,3 +505,14 @@ give that figure.
      - -
      - -
      - `views-2 <views-2.rst>`_
+   * - ci-5
+     - both
+     - 87408c7
+     - clean-clone CI, exit 0, 39 minutes on an idle machine; 16 own checks pass, 18 bad inputs caught
+     - +0.22 / +1.19
+     - 0 / 0
+     - +8.08 / +8.47
+     - -
+     - 0
+     - -
+     - `ci-5 <ci-5.rst>`_

@@ -15,7 +15,8 @@ The partition alone is in `runs/shaping_partition_final.png`.
 (runs/release-1.rst): both levels to GDS, `make views`, and `make signoff` with
 `signoff run --release` at each level, then the SRAM marker check and the own checks. The
 figures below come from that run unless a row says otherwise; the clean-clone CI run of the
-same commit repeated the flow's and the own checks' figures (runs/ci-4.rst).
+same commit repeated the flow's and the own checks' figures (runs/ci-4.rst), and so did the
+clean-clone CI run of commit 87408c7, which added three unit benches (runs/ci-5.rst).
 
 **The partition is signed off; the top is not.** The partition's release run ended in
 SIGNOFF PASS, 29 checks passed. The top's release run passed 28 checks, among them power
@@ -49,7 +50,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | setup at SS, 5% OCV | 0 ps or more | partition +3.37 ps at every endpoint (sign-off), +0.22 ps (flow); top +1.19 ps in the flow's extraction with the constraints read after it (flow-7), -42.3 ps at 684 north inputs in sign-off, which reads the trunk's wide runs at the default width (a tool row); flat timing through both levels met | runs/release-1.rst; runs/eco-top-1.rst; runs/ci-4.rst |
 | hold at SS and FF | 0 ps or more | partition +7.69 ps (sign-off), +8.08 ps (flow); top +8.47 ps (flow-7, flow's extraction), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading; flat met | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at both levels; port registers within 25.7 ps (top) and 27.8 ps (partition) of their mean against 35.45 ps | signoff `sdc` and `clocks`, runs/release-1.rst |
-| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers; flat setup and hold met at SS and FF, with the port budgets counted from the top's own reference register | `make check-flat` in the clean-clone CI run of the release commit (runs/ci-4.rst) |
+| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers; flat setup and hold met at SS and FF, with the port budgets counted from the top's own reference register | `make check-flat` in the clean-clone CI runs of the release commit and of 87408c7 (runs/ci-4.rst, runs/ci-5.rst) |
 | SLVT share | 28% at most | 15.88% of 809,916 instances of the routed layouts | `make check-slvt`, runs/ci-4.rst |
 | flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/ci-4.rst |
 | idle power | 15% of full load at most | 5.4% (26.42 of 489.75 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; sign-off's workload power of the whole block 610 mW (TT, partitions from their own run) | `make check-power`, runs/ci-4.rst; runs/release-1.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
@@ -81,7 +82,8 @@ benches (runs/unit-benches-1.rst), layout integrity, equivalence, the flow's res
 the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both levels (`make views`, runs/views-1.rst, written
 again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
 checkout (runs/release-1.rst), and CI, which passed on a clean clone of that commit with exit
-status 0 in 46 minutes beside the top's release run (runs/ci-4.rst).
+status 0 in 46 minutes beside the top's release run (runs/ci-4.rst), and again on commit
+87408c7 in 39 minutes (runs/ci-5.rst).
 
 Open, each listed with its figure in `signoff/pending`:
 

@@ -45,11 +45,42 @@ flow-6/7: drawn 0.16 um runs, 8 stages            788 ps (flow's      setup +1.1
 ================================================  ==================  ===============================
 
 At the default width a stage of about 114 um is already close to the fastest per length
-(the wire's delay grows with the square of the stage), and flow-5's trunk took 605 ps to its
-ends against 404 ps for the drawn one (mean of early and late, runs/clock-1.rst). The routing
-limit (no signal above M7) leaves no layer of lower resistance. Only a wider wire shortens
-the trunk, and the command reads any width as the default one. The flow's own timing of the release layout and flat timing through both levels
-stand in, as listed in signoff/pending.
+(the wire's delay grows with the square of the stage, below), and flow-5's trunk took 605 ps
+to its ends against 404 ps for the drawn one (mean of early and late, runs/clock-1.rst). The
+routing limit (no signal above M7) leaves no layer of lower resistance. Only a wider wire
+shortens the trunk, and the command reads any width as the default one. The flow's own
+timing of the release layout and flat timing through both levels stand in, as listed in
+signoff/pending.
+
+The fastest trunk at the default width
+--------------------------------------
+
+``flow/scripts/trunk_stage.py`` times a chain of eight repeaters in OpenSTA at SS, each net a
+uniform line of the resistance and capacitance given per um, and prints one stage's delay
+(mean of rise and fall, late, no derate) against the stage length. With the command's own
+reading of the trunk, 13.3 ohm/um (2,992 ohm over the 224.6 um run, vias in) and 0.14 fF/um
+(its 32.0 fF over the run), and with the platform's M6 estimate of 0.176 fF/um:
+
+================================  ========  =======  =======  =======  =======
+repeater, fF/um                   100 um    114 um   130 um   160 um   200 um
+================================  ========  =======  =======  =======  =======
+BUFx12f SLVT, 0.14                0.329     0.321    0.316    0.316    0.325
+BUFx16f SLVT, 0.14                0.352     0.342    0.335    0.332    0.339
+BUFx24 SLVT, 0.14                 0.400     -        0.373    0.366    0.368
+BUFx12f LVT, 0.14                 -         0.371    -        0.360    -
+BUFx12f SLVT, 0.176               0.365     0.358    0.356    0.361    -
+BUFx16f SLVT, 0.176               0.388     0.378    0.374    0.377    -
+================================  ========  =======  =======  =======  =======
+
+(ps/um.) The best is flat between 114 and 160 um, at 0.32 to 0.36 ps/um, so the 1,712 um from
+the port to each root gate take at least 540 to 610 ps at the default width, against 404 ps
+for the drawn runs in the flow's extraction. That is 140 to 200 ps more latency at the port
+registers. By the specification's Ports section each 100 ps of it takes about 10 ps from
+setup at SS and asks 6.7 ps more hold delay at FF, which an SLVT hold buffer pays with 12 ps
+at SS: 22 ps of the north inputs' window, or 31 to 44 ps here. Flow-7 has 1.19 ps of setup
+and 8.47 ps of hold to spare, about 16 ps of window at SS. No repeater choice at the default
+width closes them, which is what flow-5 (605 ps at the trunk's ends) and trial B showed in
+layout.
 
 Not run
 -------

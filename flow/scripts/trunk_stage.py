@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Delay per length of a repeated clock trunk, timed in OpenSTA on a chain of repeaters whose
-nets are uniform RC lines of a given resistance and capacitance per um.
-
-    trunk_stage.py --liberty LIB --buffer BUFx16f_ASAP7_75t_SL --ohm-per-um 13.3 \
-        --ff-per-um 0.14 --stage 60 80 100 114 130 160 200 230
-
-Prints, for each stage length, the mean of the rising and falling delay of one stage, taken
-over the middle of a chain of eight so that the input slew has settled, and that delay per um.
-"""
+"""Delay per um of a repeated trunk, timed in OpenSTA on repeaters joined by uniform RC lines"""
 import argparse
 import os
 import re

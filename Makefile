@@ -113,15 +113,17 @@ $(BUILD)/synth/$(TOP)/$(TOP).v: $(BUILD)/synth/$(TOP)/inputs.sha
 # netlist, the constraints, the flow's scripts (and at the top the partition's views), and the
 # stamp of the stage before, so any change redoes the stages from the floorplan on. The ECO
 # scripts are left out of it, so that a change to one redoes only the ECO and the finish, and so
-# are the hand-off and picture scripts, which only read a finished layout.
+# are the hand-off and picture scripts, which only read a finished layout, and the trunk's stage
+# calculation, which reads no layout.
 FLOW_STAGES := floorplan place cts route eco finish
 PARTITION_VIEWS = $(wildcard $(addprefix $(call flow_results,$(PARTITION))/,$(PARTITION).lef $(PARTITION)_*.lib 6_final.gds))
 ECO_SCRIPT_$(PARTITION) := flow/scripts/route_eco.tcl
 ECO_SCRIPT_$(TOP) := flow/scripts/route_eco_top.tcl
 ECO_SCRIPTS := $(ECO_SCRIPT_$(PARTITION)) $(ECO_SCRIPT_$(TOP))
 PICTURE_SCRIPTS := flow/scripts/layout_picture.py flow/scripts/placement_picture.py
+ANALYSIS_SCRIPTS := flow/scripts/trunk_stage.py
 flow_inputs = $(BUILD)/synth/$(1)/$(1).v constraints/$(1).sdc tools/tools.mk \
-  $(filter-out $(ECO_SCRIPTS) $(VIEW_SCRIPTS) $(PICTURE_SCRIPTS) %/__pycache__,$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
+  $(filter-out $(ECO_SCRIPTS) $(VIEW_SCRIPTS) $(PICTURE_SCRIPTS) $(ANALYSIS_SCRIPTS) %/__pycache__,$(sort $(wildcard flow/*.mk flow/$(1)/* flow/scripts/*))) \
   $(if $(filter $(TOP),$(1)),$(PARTITION_VIEWS))
 flow_run = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)/$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/$(1).v) NUM_CORES=$(FLOW_CORES)

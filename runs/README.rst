@@ -516,3 +516,14 @@ give that figure.
      - 0
      - -
      - `ci-5 <ci-5.rst>`_
+   * - ci-6
+     - both
+     - fd23bbe
+     - clean-clone CI, exit 0, 30 minutes; 16 own checks pass, 18 bad inputs caught
+     - +0.22 / +1.19
+     - 0 / 0
+     - +8.08 / +8.47
+     - -
+     - 0
+     - -
+     - `ci-5 <ci-5.rst>`_

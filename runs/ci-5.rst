@@ -34,3 +34,11 @@ December 06:12 to 06:52 (39 minutes). The script ended with ``CI exit 0``.
 The run took 39 minutes alone against ci-4's 46 beside the top's release run; the three
 new checks add about four minutes of build, most of it the top smoke bench and its bad
 copy, which run beside the flows' later stages.
+
+Repeated on fd23bbe
+-------------------
+
+The same script on a fresh clone of commit fd23bbe (which adds the trunk's stage calculation
+and leaves it out of the flow's stamps), 24 December 06:56 to 07:26 (30 minutes), ended with
+``CI exit 0``: the same flow figures, no router violation, and 34 passed, 0 failed (16 own
+checks, 18 bad inputs caught).

@@ -82,8 +82,8 @@ benches (runs/unit-benches-1.rst), layout integrity, equivalence, the flow's res
 the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both levels (`make views`, runs/views-1.rst, written
 again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
 checkout (runs/release-1.rst), and CI, which passed on a clean clone of that commit with exit
-status 0 in 46 minutes beside the top's release run (runs/ci-4.rst), and again on commit
-87408c7 in 39 minutes (runs/ci-5.rst).
+status 0 in 46 minutes beside the top's release run (runs/ci-4.rst), and again on commits
+87408c7 and fd23bbe in 39 and 30 minutes (runs/ci-5.rst).
 
 Open, each listed with its figure in `signoff/pending`:
 

@@ -10,15 +10,13 @@
 # (runs/function-checks.rst): the bench must then fail on the gate check.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${1:-$root/build/engine/bench}
-variant=${2:-rtl}
-mkdir -p "$out"
-cd "$root"
+. "$root/tests/units/bench.sh"
+bench_start build/engine/bench "$@"
 python3 tests/units/engine/make_engine_vectors.py "$out/vectors"
 
 files=tests/units/engine/engine_bench.f
 if [ "$variant" = gate-open ]; then
-  sh tests/units/one_line_copy.sh rtl/shaping_engine.sv \
+  one_line_copy rtl/shaping_engine.sv \
     "/u_engine_gate (/,/);/ s/\.test_en(test_mode)/.test_en(1'b1)/" "$out/shaping_engine.sv"
   sed "s|^rtl/shaping_engine.sv$|$out/shaping_engine.sv|" tests/units/engine/engine_bench.f > "$out/engine_bench.f"
   files=$out/engine_bench.f
@@ -36,9 +34,7 @@ if [ "$variant" = rtl ]; then
     rtl/shaping_root_search.sv rtl/shaping_level2.sv rtl/shaping_level3.sv rtl/shaping_level4.sv \
     rtl/shaping_level5.sv rtl/shaping_matcher.sv
 fi
-verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module engine_bench -Mdir "$out/verilator" -f "$files" >"$out/build.log" 2>&1 \
-  || { tail -n 30 "$out/build.log"; exit 1; }
+build_bench -Wno-fatal -Wno-lint -Wno-style --top-module engine_bench -f "$files"
 "$out/verilator/Vengine_bench" +vectors="$out/vectors"
 [ "$variant" = rtl ] || exit 0
 

@@ -36,7 +36,7 @@ engine's too) then took their shared steps from ``tests/units/bench.sh``: the st
 one-line copy, the build and the run with its pass line. The copies it writes for the four
 bad inputs are byte for byte the ones these runs built, and it stops with "changes 0 lines,
 not one" on a sed script that matches nothing. All eight targets were run again on those
-scripts, one after another at three at a time (5 minutes in all): the four checks passed and
+scripts, three at a time (5 minutes in all): the four checks passed and
 the four bad inputs were caught on the lines above, the engine's on "engine clock ran 10
 times while disabled and empty".
 

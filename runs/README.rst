@@ -527,3 +527,14 @@ give that figure.
      - 0
      - -
      - `ci-5 <ci-5.rst>`_
+   * - ci-7
+     - both
+     - 44e868e
+     - clean-clone CI, exit 0, 29 minutes, with the unit benches' shared steps; 16 own checks pass, 18 bad inputs caught
+     - +0.22 / +1.19
+     - 0 / 0
+     - +8.08 / +8.47
+     - -
+     - 0
+     - -
+     - `ci-5 <ci-5.rst>`_

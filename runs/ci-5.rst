@@ -42,3 +42,11 @@ The same script on a fresh clone of commit fd23bbe (which adds the trunk's stage
 and leaves it out of the flow's stamps), 24 December 06:56 to 07:26 (30 minutes), ended with
 ``CI exit 0``: the same flow figures, no router violation, and 34 passed, 0 failed (16 own
 checks, 18 bad inputs caught).
+
+Repeated on 44e868e
+-------------------
+
+Once more on a fresh clone of commit 44e868e, whose unit-bench run scripts take their shared
+steps from ``tests/units/bench.sh``, 24 December 07:45 to 08:14 (29 minutes): ``CI exit 0``,
+the same flow figures, no router violation, and 34 passed, 0 failed (16 own checks, 18 bad
+inputs caught on their expected lines).

@@ -15,8 +15,10 @@ The partition alone is in `runs/shaping_partition_final.png`.
 (runs/release-1.rst): both levels to GDS, `make views`, and `make signoff` with
 `signoff run --release` at each level, then the SRAM marker check and the own checks. The
 figures below come from that run unless a row says otherwise; the clean-clone CI run of the
-same commit repeated the flow's and the own checks' figures (runs/ci-4.rst), and so did the
-clean-clone CI run of commit 87408c7, which added three unit benches (runs/ci-5.rst).
+same commit repeated the flow's and the own checks' figures (runs/ci-4.rst). Commits since
+the release change the unit benches, the own-check lists, an analysis script, records and
+documents, and no RTL, constraint or layout script; the clean-clone CI runs of later commits
+repeated the same figures (runs/ci-5.rst).
 
 **The partition is signed off; the top is not.** The partition's release run ended in
 SIGNOFF PASS, 29 checks passed. The top's release run passed 28 checks, among them power
@@ -27,7 +29,9 @@ command's extraction takes each metal's resistance per length from the kit's RC 
 which hold one width a layer, so it reads the clock trunk's 0.16 um runs as default-width
 wire, and in that reading the top misses setup by 42.3 ps and hold by 26.8 ps. The flow's
 own extraction of the same layout gives setup +1.19 ps and hold +8.47 ps, and flat timing
-through both levels passes; those stand in. The deck's only markers at the top (M4.W.3 and
+through both levels passes; those stand in. No trunk at the default width can meet the
+north inputs either: the fastest, timed at the command's own reading of M6, is 140 to 200 ps
+slower than the drawn runs (runs/slack-retry-1.rst). The deck's only markers at the top (M4.W.3 and
 M4.S.2) lie inside the kit's SRAM layouts, which `make check-drc-sram` shows for every one.
 
 The partition is flow-5's layout (scripts of commit aee506b, runs/flow-5.rst), and the top is
@@ -79,11 +83,11 @@ layouts (SLVT share, gated flops, unknown outputs after reset, scan shift, BIST,
 timing, idle and partial-load power, SRAM enables, proofs of unreachable mutants, the
 engine's unit bench with its clock-gate check, the TAP, dematcher and top smoke unit
 benches (runs/unit-benches-1.rst), layout integrity, equivalence, the flow's results and
-the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both levels (`make views`, runs/views-1.rst, written
-again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
+the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both
+levels (`make views`, runs/views-1.rst, written again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
 checkout (runs/release-1.rst), and CI, which passed on a clean clone of that commit with exit
 status 0 in 46 minutes beside the top's release run (runs/ci-4.rst), and again on commits
-87408c7 and fd23bbe in 39 and 30 minutes (runs/ci-5.rst).
+87408c7, fd23bbe and 44e868e in 39, 30 and 29 minutes (runs/ci-5.rst).
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -95,7 +99,9 @@ Open, each listed with its figure in `signoff/pending`:
   check-drc-sram` ('tool:' rows).
 
 The top's release run ends in SIGNOFF FAIL on exactly these items, so release 1.0 signs off
-the partition and not the top.
+the partition and not the top. Design review cases 3.6 (coupling onto the clock trunk) and
+3.9 (single vias at the trunk's repeater stubs, with no current limits in the kit) stay open
+risks that no run checks.
 
 Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes only that

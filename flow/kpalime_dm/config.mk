@@ -77,28 +77,40 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 # tree below each tap, and a chain of delay repeaters ahead of each tap brings its registers
 # to the partitions' mean arrival, which the partition's slow view gives. The chains are set
 # again on the extracted wires after routing. Clock trunks are routed on M6 and M7.
+#
+# Every port register's latency costs the north inputs about a third of its length in window
+# (specification, Ports), so the clock is made short where it can be. The trunk is drawn at M6's
+# default width, which is the width that sign-off's extraction reads, with SLVT BUFx12f
+# repeaters 114 um apart, the fastest per length there (0.32 ps/um at SS by
+# flow/scripts/trunk_stage.py). The tap trees, their delay chains and the gates are SLVT as in
+# the partition, so that the taps follow the partition's tree from SS to FF.
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export CLOCK_TRUNK_SPACING = 230
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPACING = 130
 export CLOCK_TRUNK_LAYER = M6
-export CLOCK_TRUNK_WIDTH = 0.16
+export CLOCK_TRUNK_WIDTH = 0.032
+export CLOCK_TRUNK_SEGMENT = 10
 export CLOCK_TRUNK_RISE = 4
-export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_TRUNK_LAYERS = M6-M7
 export MIN_CLK_ROUTING_LAYER = M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# The last hold repair after routing aims 10 ps past zero: on flow-5's top sign-off read hold
-# at the north inputs 6.1 ps worse than the flow, whose reference register for the port
-# budgets is chosen over both corners at once.
-export ROUTE_HOLD_MARGIN = 10
+# The last hold repair after routing aims 7 ps past zero. Sign-off reads hold at the north inputs
+# up to 4.3 ps worse than the flow (runs/clock-2.rst), since the flow picks the reference register
+# for the port budgets over both corners at once and extracts the trunk with a little less
+# coupling. Every picosecond of hold delay at FF costs about two of setup at SS there.
+export ROUTE_HOLD_MARGIN = 7
 # Hold repair at the top takes SLVT buffers only (hold_cells.tcl), the threshold whose delay
-# grows least from FF to SS, since the north inputs' hold delay at FF is paid again at SS.
-export HOLD_DONT_USE = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
+# grows least from FF to SS, since the north inputs' hold delay at FF is paid again at SS. Of
+# those, BUFx5 and BUFx8 grow least (1.87 and 1.83 times with the derates, against 1.97 for
+# BUFx2), so the smaller ones are left out too.
+export HOLD_DONT_USE = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_cells.tcl
 
 # routing layers, with M8 and M9 for the supply alone

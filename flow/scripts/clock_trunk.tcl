@@ -80,12 +80,13 @@ foreach inst $::trunk_cells {
 }
 
 # Each trunk net's run along the strip is drawn here, before global routing, as a fixed wire of
-# CLOCK_TRUNK_WIDTH on CLOCK_TRUNK_LAYER; the router then only joins the repeaters' pins to it.
-# The layer allows a few widths only (0.032, 0.16, 0.288 um and up on M6), and the router takes
-# a rule of any width between them back to the default width, so the run is drawn rather than
-# given to the router as a rule. Each of the four levels (port to middle, then the three splits)
-# has a track of its own, since a branch runs back along its parent's span. The repeaters are
-# then held where they stand, so that the runs keep meeting their pins.
+# CLOCK_TRUNK_WIDTH on CLOCK_TRUNK_LAYER, kept three times the layer's spacing from its neighbours;
+# the router then only joins the repeaters' pins to it. Sign-off's extraction reads every wire
+# at its layer's default width, so the trunk is drawn at that width and repeated for it: runs
+# drawn at 0.16 um read three times as resistive there as in the flow's extraction. Each of the
+# four levels (port to middle, then the three splits) has a track of its own, since a branch
+# runs back along its parent's span. The repeaters are then held where they stand, so that the
+# runs keep meeting their pins.
 set run_layer [[ord::get_db_tech] findLayer $::env(CLOCK_TRUNK_LAYER)]
 set run_width [expr {round($::env(CLOCK_TRUNK_WIDTH) * $dbu)}]
 set run_ndr [odb::dbTechNonDefaultRule_create $block clock_trunk]
@@ -96,14 +97,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
   set layer_rule [odb::dbTechLayerRule_create $run_ndr $layer]
   if {$layer eq $run_layer} {
     $layer_rule setWidth $run_width
-    $layer_rule setSpacing [$layer getSpacing $run_width]
+    $layer_rule setSpacing [expr {max([$layer getSpacing $run_width], 3 * [$layer getSpacing])}]
   } else {
     $layer_rule setWidth [$layer getWidth]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
   }
 }
 set run_rule [$run_ndr getLayerRule $run_layer]
-set run_pitch [expr {$run_width + [$run_layer getSpacing $run_width]}]
+set run_pitch [expr {$run_width + [$run_rule getSpacing]}]
 
 # tracks of the run layer, the first one CLOCK_TRUNK_RISE above the repeaters' row
 set grid [$block findTrackGrid $run_layer]
@@ -118,6 +119,11 @@ foreach level {0 1 2 3} {
   lappend level_tracks [lindex $track_ys $index]
 }
 
+# Sign-off's extraction gives each drawn segment one resistor, with the segment's capacitance
+# at its two ends and most of it at the far one. A run drawn as one segment then read 3 to 6 ps
+# slower a stage than the distributed line that the flow's extraction gives, so each run is
+# drawn in pieces of at most CLOCK_TRUNK_SEGMENT.
+set piece [expr {round($::env(CLOCK_TRUNK_SEGMENT) * $dbu)}]
 set end_gap [expr {round(2 * $dbu)}]
 set drawn 0
 foreach inst $::trunk_cells {
@@ -139,8 +145,10 @@ foreach inst $::trunk_cells {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   $encoder newPath $run_layer FIXED $run_rule
-  $encoder addPoint $x_from $run_y
-  $encoder addPoint $x_to $run_y
+  set pieces [expr {int(ceil(double($x_to - $x_from) / $piece))}]
+  for {set index 0} {$index <= $pieces} {incr index} {
+    $encoder addPoint [expr {$x_from + ($x_to - $x_from) * $index / $pieces}] $run_y
+  }
   $encoder end
   incr drawn
 }

@@ -19,8 +19,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -format end -group_path_count 10
 
-set setup_margin 2
-set hold_margin 3
+# Sign-off reads the port paths up to 5.3 ps worse in setup and 4.3 ps worse in hold than this
+# session does (runs/clock-2.rst, trial 3), so the margins cover that.
+set setup_margin 7
+set hold_margin 5
 set faster {R SL R L L SL}
 set slower {SL L SL R L R}
 

@@ -78,17 +78,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/engine_regions_release.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
-# Clock tree. Clock wires are estimated on M5, where the trunks run, and the tree is built of
-# low-Vt BUFx12f, which keeps insertion short. Every SRAM sits behind its wrapper's clock gate,
-# so the tree builder balances it as a leaf of its engine's register tree, not on a macro tree
-# of its own. Taking the SRAMs' clock pins off while the tree was built clocked them 60 ps
-# after their registers and lost 50 ps of setup, so they stay on. The tree's nets get no
-# non-default rule: with double spacing two trunks detoured to three times their length
-# around the SRAM columns. Timing is repaired after the tree (cts_finish.tcl), once the
+# Clock tree. Clock wires are estimated on M5, where the trunks run. Every SRAM sits behind its
+# wrapper's clock gate, so the tree builder balances it as a leaf of its engine's register tree,
+# not on a macro tree of its own. Taking the SRAMs' clock pins off while the tree was built
+# clocked them 60 ps after their registers and lost 50 ps of setup, so they stay on. The tree's
+# nets get no non-default rule: with double spacing two trunks detoured to three times their
+# length around the SRAM columns. Timing is repaired after the tree (cts_finish.tcl), once the
 # constraints have been read again against it. The hold margin covers what flat timing with
 # the top adds.
+#
+# The partition's insertion delay is paid again at the top by every port register, whose
+# derated latency takes about a third of its length from the north inputs' window
+# (specification, Ports). The tree is therefore built of SLVT buffers, the gates are SLVT, and
+# sink clusters span at most 60 um: on the placed partition the tree's latency fell from
+# 340-367 ps (LVT buffers, RVT gates) to 235-254 ps, with 600 buffers in place of 1,130.
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr none
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none -sink_clustering_max_diameter 60
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

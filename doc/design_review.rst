@@ -286,3 +286,93 @@ concrete cases were worked with the kit's Liberty, LEF and extraction rules. Cas
      - none
      - the idle power check, runs/ci-2.rst
      - idle 5.4% of full load
+
+Review of the shorter clock
+---------------------------
+
+Before the clock was shortened for release 1.1 (specification, Ports and Clock skew), the
+requirements and the specification's clock, ports, clock skew and floorplan sections were
+read together with the proposed latency split and the release figures it rested on, and the
+cases were worked with the kit's Liberty in OpenSTA. Cases 4.1 to 4.9 are what that reading
+found. W is a north input's window, (setup at SS - 5) + k (hold at FF - 5) in ps, with the
+hold delay k times slower at SS than at FF. Trials are those of runs/clock-2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 4.1
+     - The proposal took the late-to-early difference as 13% of the latency. With 5%
+       derates it is 10% plus the pin register's offset e from the reference:
+       146.5 = 0.05 (1,082.3 + 1,042.0) + 40.3 at SS and 101.6 = 0.05 (789.9 + 811.4) +
+       21.5 at FF in release 1.0. Latency costs W as 0.1 (L_SS + k L_FF), not 0.32 L_SS.
+     - serious
+     - The Ports section now derives the window from g = 0.1 L + e on one path, both
+       corners from the same path.
+     - per-port W table from sign-off's parasitics, trials 1 to 4
+     - corrected
+   * - 4.2
+     - The proposal's own figures closed tx_in_data but not the worst north input:
+       -90 + 83 is still -7.
+     - moderate
+     - The latency target is stated for the worst port.
+     - specification, Ports
+     - corrected
+   * - 4.3
+     - The trunk's 540 to 570 ps was the uniform-line model, which gave 595 ps for the
+       release trunk that sign-off read as 668; the partition's saving was placed
+       against routed.
+     - serious
+     - Each trial was read by sign-off's own extraction before any figure was used.
+     - ``signoff run --only slack`` on each trial
+     - trunk end 592 ps late at SS (trial 2), partition insertion 233 ps (slow view)
+   * - 4.4
+     - At FF the SLVT partition saves only about 0.37 of its SS saving, while the trunk
+       saves more. On the release offsets the estimate left W at -45 (tx_in_config) and
+       -32 (tx_in_data); the budget needed L_SS + 1.95 L_FF of about 1,790 ps.
+     - serious
+     - Hold repair at the top takes BUFx5 and larger SLVT buffers (k 1.83 to 1.87), and
+       the design was judged on sign-off's reading, not on the estimate.
+     - trials 2 to 4, per-port W
+     - the estimate was pessimistic: the offsets fell with the SLVT tap trees (W of every
+       north input at least 0.2 in trial 3)
+   * - 4.5
+     - The NAND2 and AND5 on tx_in_valid and tx_in_config cost about 12 ps of W if RVT.
+     - moderate
+     - none needed: the top's ECO leaves them SLVT.
+     - sign-off's setup report, trial 2
+     - NAND2xp5 and AND5x1 SLVT on the path
+   * - 4.6
+     - The outputs were missing from the targets: they closed only after 61 threshold
+       swaps at the release latency.
+     - serious
+     - Outputs are in the sign-off slack runs of every trial.
+     - ``signoff run --only slack``, trials 1 to 4
+     - no output among sign-off's worst setup or hold paths in trials 2 to 4
+   * - 4.7
+     - A default-width trunk at twice the spacing picks up 4 to 6 fF a side each stage
+       from neighbours, a jitter that static timing does not report.
+     - risk
+     - The trunk's runs keep three times M6's spacing from other wires.
+     - none in sign-off
+     - open, smaller than 3.6
+   * - 4.8
+     - The stage counts were misstated: 15 stages at 130 um (8 + 4 + 2 + 1), odd, so an
+       inverter trunk would need a sixteenth stage.
+     - note
+     - Buffers, 15 stages of 114 um.
+     - the flow's log (32 trunk repeaters, 15 to each root gate)
+     - as built
+   * - 4.9
+     - SLVT gates and tree buffers leak far more: about +10.5 mW in idle, to 7.4% of full
+       load, partial load to 45.1%, SLVT share to about 20.3%.
+     - note
+     - none needed
+     - ``make check-power``, ``make check-slvt``
+     - see runs/clock-2.rst

@@ -146,44 +146,53 @@ buffer ahead of the clock pins of those more than 12 ps early.
 Counting from the mean arrival keeps the insertion delay out of the budget only on
 average. With 5% derates, early and late, on every cell and net of the clock, and no
 credit for a common clock path on a path from a port, the reference register's late
-arrival and the pin register's early one differ by about 13% of the whole latency. At the
-top, where the registers sit about 960 ps down the trunk at SS (650 ps at FF), that is
-about 130 ps at SS and 86 ps at FF. A north input (320 ps of input delay, 0 at least)
-then has no delay that meets both setup at SS and hold at FF, since a hold buffer is
-about 2.2 times slower at SS than at FF. The flow meets hold first there, and the north
-inputs miss setup by the difference. The plan's reasoning that insertion delay does not
-eat the budget holds for the partitions (about 350 ps of latency) but not at the top.
+arrival and the pin register's early one differ by a tenth of the latency plus the pin
+register's own offset from the reference. At the top, where the port registers sit at the
+end of a 1,712 um trunk, that difference decides whether a north input (320 ps of input
+delay, 0 at least) has a delay that meets both setup at SS and hold at FF.
 
-The latency that a north input allows follows from its two checks. Let d be the delay from
-the port to the pin register's D pin (pad wire, input buffer and any hold delay), and g the
-reference register's late arrival less the pin register's early one at SS (at FF, the pin
-register's late arrival less the reference register's early one). With T = 709 ps, 21 ps of
-setup uncertainty and 8 of hold, the pin register's setup of 27 ps and hold of 1 ps, and
-320 ps of input delay (0 at least), a margin of 10 ps on each check needs
+Let d be the delay from the port to the pin register's D pin (pad wire, input buffer, any
+logic and any hold delay), and g the reference register's late arrival less the pin
+register's early one at SS (at FF, the pin register's late arrival less the reference
+register's early one). With T = 709 ps, 21 ps of setup uncertainty and 8 of hold, the pin
+register's setup of 27 ps and hold of 1 ps, 320 ps of input delay and a margin of 5 ps on
+each check,
 
-* setup at SS: d_SS <= 709 - 21 - 27 - 320 - 10 - g_SS = 331 - g_SS;
-* hold at FF: d_FF >= 8 + 1 + 10 + g_FF = 19 + g_FF.
+* setup at SS: d_SS <= 709 - 21 - 27 - 320 - 5 - g_SS = 336 - g_SS;
+* hold at FF: d_FF >= 8 + 1 + 5 + g_FF = 14 + g_FF.
 
-A cell's delay is k times longer at SS than at FF, where k is Liberty's ratio times the
-derates (1.05 late at SS over 0.95 early at FF): at the smallest load and slew the kit's
-buffers and hold cells give k of about 1.8 in SLVT, 1.95 in LVT and 2.15 in RVT, and the
-worst north input of flow-5's top (tx_in_data[302], a hold cell as input buffer and a mix
-of thresholds behind it) took 253 ps at SS for about 105 at FF, k = 2.4. Both checks then
-hold when
+Hold delay made of SLVT buffers is k = 1.83 (BUFx8) to 1.97 (BUFx2) times longer at SS than
+at FF with the derates, against 2.0 to 2.6 in RVT, so the top's hold repair takes BUFx5 and
+larger SLVT buffers. On one path g = 0.1 L + e at each corner, where L is the latency of the
+two registers (mean of early and late) and e the pin register's nominal offset from the
+reference. Both checks hold when the window
 
-    g_SS + k g_FF <= 331 - 19 k.
+    W = 336 - 14 k - e_SS - k e_FF - 0.1 (L_SS + k L_FF)
 
-With 5% derates, g = 0.1 L + e, where L is the latency at the port registers and e the pin
-register's offset from the reference (the register at the mean arrival, which sign-off
-picks at each corner). On that path e was 40 ps at SS and 20 at FF, since the two corners
-pick different reference registers, and L at FF was 0.67 of L at SS. The bound is
+is at least zero, so latency costs each north input a tenth of L_SS + k L_FF. A negative W
+means that no hold delay meets both checks with 5 ps to spare.
 
-    0.1 L_SS (1 + 0.67 k) <= 331 - 19 k - e_SS - k e_FF,
+===================================  =========  =====  =====  =============  =============
+sign-off's reading                   trunk end  g_SS   g_FF   worst north W  setup / hold
+===================================  =========  =====  =====  =============  =============
+release 1.0 (runs/slack-retry-1)     711.7      146.5  101.6  -89.8          -42.3 / -26.8
+release 1.1 (runs/clock-2, trial 4)  588.0      107.2  80.9   -5.1           +4.15 / +1.94
+===================================  =========  =====  =====  =============  =============
 
-which gives L_SS at most 760 ps with k = 2.4 and 1,000 ps with k = 1.8. Flow-5's top had
-L_SS of 970 ps and missed setup by 48.5 ps with hold met. Both terms are therefore worked
-on: the top's hold repair takes its buffers from SLVT alone, and the trunk is made faster
-(Clock skew, below), so that L_SS falls well inside the SLVT bound.
+(The trunk's end is its late arrival at SS; g is taken on each corner's worst path, in ps.)
+In sign-off's reading release 1.0's trunk ended at 711 ps (late, SS), because its extraction
+takes every wire at its layer's default width, and the port registers sat about 1,060 ps
+down the clock. Release 1.1 takes about 230 ps out of that, 120 ps of it in the trunk (Clock
+skew, below) and 100 ps in the partition's insertion at SS (48 at FF), which the taps' delay
+chains follow. The partition's tree is built of SLVT buffers and every clock gate is an SLVT
+ICGx4, so its insertion in the slow view fell from 302-361 ps to 213-253 ps (181-231 to
+142-173 in the fast view). An estimate made with release 1.0's offsets (e of 40 ps at SS
+and 21 at FF) left the worst north input at W = -45 (design review, case 4.4); the trials
+came out better because the offsets fell with the SLVT tap trees and the shorter chains.
+The two handshake inputs, whose path passes a NAND2 and an AND5 into three registers, have
+the narrowest windows. In trial 4 tx_in_valid has W = -5.1 (setup +5.7, hold +1.9), while
+every other north input has W of +11.4 or more and every south input +46.7 or more, so a
+5 ps margin on both checks is reached everywhere but at tx_in_valid.
 
 The reference register is the one nearest the mean in the session that reads the
 constraints, so the layout must be closed against the same pick that sign-off makes, on the
@@ -192,7 +201,10 @@ the top's port windows by about 6 ps, which was enough to turn setup and hold at
 north outputs negative. The top's post-route ECO therefore reads the constraints again
 after extraction, and flat timing through both levels takes the top's pick from a session
 of the top alone, because a flat session would average over every partition register as
-well (7.9 ps later at SS).
+well (7.9 ps later at SS). That session holds both corners, so its pick is a compromise
+between sign-off's two, and sign-off also extracts the trunk with a little more coupling:
+it read the north inputs up to 5.3 ps worse in setup and 4.3 ps worse in hold than the ECO
+did. The ECO's threshold swaps therefore aim at 7 ps of setup and keep 5 ps of hold.
 
 Clock skew
 ~~~~~~~~~~
@@ -210,19 +222,20 @@ on the extracted wires after routing.
 
 The trunk is most of the latency: every partition sits 1,712 um of trunk from the clock
 port (913 um to the middle, then 457, 228 and 114 um of branches), since the branches are
-equal. On M6 at its default width of 0.032 um, a repeater stage of 114 um took about 37 ps
-at SS (about 20 ps in the repeater and 15 ps in the wire), 644 ps in all. The wire's part
-grows with the square of the stage length, so at that width 114 um is already close to the
-best stage, and only a wire of lower resistance shortens the trunk. M6 allows widths of
-0.032, 0.16, 0.288 um and up, and the router draws any rule between them at the default
-width. The trunk's runs along the strip are therefore drawn as fixed M6 wires of 0.16 um,
-each of the four levels on a track of its own, before global routing, and the router joins
-the repeaters' pins to them. The runs lie between the rows of the grid's M5-to-M8 via
-stacks, which leave room for four 0.16 um tracks at the spacing that wide M6 needs (a
-0.288 um run on the fourth track touched them). The repeaters (BUFx16f) stand at most
-230 um apart, and each branch starts with a repeater of its own at the split, so that no
-repeater drives two runs: eight stages from the port to each root gate in place of
-seventeen.
+equal. The routing limit leaves nothing above M7, and sign-off's extraction reads every
+wire at its layer's default width, so the trunk is drawn at M6's default width of 0.032 um
+and repeated for it. At that width the wire's delay grows with the square of the stage
+length, and a chain of SLVT BUFx12f is fastest at 114 to 160 um a stage, 0.32 ps/um at SS
+(``flow/scripts/trunk_stage.py``, with sign-off's reading of M6). The repeaters stand
+114 um apart, 15 stages from the port to each root gate, and each branch starts with a
+repeater of its own at the split, so that no repeater drives two runs. The runs along the
+strip are drawn as fixed wires before global routing, each of the four levels on a track of
+its own, three M6 spacings from any other wire, and the router joins the repeaters' pins to
+them. Each run is drawn in pieces of at most 10 um: sign-off's extraction gives a drawn
+segment one resistor with most of its capacitance at the far end, which read 3 to 6 ps a
+stage slower than the distributed line that the flow extracts. In sign-off's reading the
+trunk ends at 588 ps (late, SS) in runs/clock-2.rst, against 711 ps for release 1.0's
+0.16 um runs, which it read at the default width too.
 
 The flow's stock tree, used in the first layouts, balanced the top's registers against the
 partitions' insertion delay through 35 buffers in series and left the port registers up

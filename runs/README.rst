@@ -538,3 +538,58 @@ give that figure.
      - 0
      - -
      - `ci-5 <ci-5.rst>`_
+   * - clock-2 partition
+     - partition
+     - 8e5c3ba
+     - routed and finished, SLVT tree and gates; views' insertion 213-253 ps slow (302-361 before)
+     - +4.78
+     - 0
+     - +9.55
+     - -
+     - 0
+     - -
+     - `clock-2 <clock-2.rst>`_
+   * - clock-2 trial 1
+     - top
+     - 8e5c3ba (first form)
+     - default-width trunk, SLVT taps; sign-off --only slack,clocks: clocks pass, setup -15.67 (runs drawn in one piece read 3 to 6 ps a stage slow) (WNS and hold: flow / sign-off)
+     - +2.03 / -15.67
+     - -
+     - +3.67 / +0.09
+     - -
+     - -
+     - -
+     - `clock-2 <clock-2.rst>`_
+   * - clock-2 trial 2
+     - top
+     - 8e5c3ba (first form)
+     - runs drawn in 10 um pieces, BUFx5 and larger hold buffers; sign-off --only slack (WNS and hold: flow / sign-off)
+     - +2.08 / -3.81
+     - -
+     - -7.54 / +0.30
+     - -
+     - -
+     - -
+     - `clock-2 <clock-2.rst>`_
+   * - clock-2 trial 3
+     - top
+     - 8e5c3ba (first form)
+     - three M6 spacings round the runs, last hold repair at 7 ps; sign-off --only slack (WNS and hold: flow / sign-off)
+     - +2.02 / -3.34
+     - -
+     - -6.14 / +5.48
+     - -
+     - -
+     - -
+     - `clock-2 <clock-2.rst>`_
+   * - clock-2 trial 4
+     - top
+     - 8e5c3ba
+     - ECO margins 7 / 5 ps; sign-off --only slack passes, the slack row goes (WNS and hold: flow / sign-off)
+     - +7.15 / +4.15
+     - -
+     - -6.14 / +1.94
+     - -
+     - 0
+     - -
+     - `clock-2 <clock-2.rst>`_

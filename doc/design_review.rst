@@ -361,7 +361,7 @@ hold delay k times slower at SS than at FF. Trials are those of runs/clock-2.rst
      - risk
      - The trunk's runs keep three times M6's spacing from other wires.
      - none in sign-off
-     - open, smaller than 3.6
+     - open
    * - 4.8
      - The stage counts were misstated: 15 stages at 130 um (8 + 4 + 2 + 1), odd, so an
        inverter trunk would need a sixteenth stage.
@@ -374,5 +374,5 @@ hold delay k times slower at SS than at FF. Trials are those of runs/clock-2.rst
        load, partial load to 45.1%, SLVT share to about 20.3%.
      - note
      - none needed
-     - ``make check-power``, ``make check-slvt``
-     - see runs/clock-2.rst
+     - ``make check-power``, ``make check-slvt``, runs/clock-2.rst
+     - idle 7.7%, partial load 45.3%, SLVT 18.93%

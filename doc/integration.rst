@@ -25,31 +25,28 @@ Delivered layouts
      - layout
      - sign-off
    * - partition
-     - flow-5, scripts of commit aee506b (run flow-5)
-     - SIGNOFF PASS with 28 checks passed, on flow-5's GDS (run signoff-5)
+     - clock-2, scripts of commit 8e5c3ba: SLVT clock tree and gates (run clock-2)
+     - every check of the whole run passed; the record check failed on the moved wire
+       length until the figures were recorded (run signoff-partition-2)
    * - top
-     - flow-7: flow-6 (scripts of commit f5ae8b2, run clock-1, trial 4) with the threshold
-       ECO of commit ecdeaad (run eco-top-1), flow-5's partition inside
-     - not signed off: 26 checks passed, slack and two DRC rules open (signoff-top-6)
+     - clock-2, trial 4: the trunk at M6's default width in 15 SLVT stages, with the
+       threshold ECO, the partition above inside
+     - slack and clocks pass (``--only`` runs of clock-2); the whole run not repeated
 
-The top is not signed off. Its whole sign-off run on flow-7's GDS (signoff-top-6) passed 26
-checks, among them power, IR, gate-level simulation, clocks, crossings and the levels check.
-These items are open, each listed with its figure among the open sign-off items
-(``signoff/pending``):
+The top is not signed off. On these layouts the sign-off command's slack check passes (setup
++4.15 ps at SS, hold +1.94 ps at FF) and its clocks check passes, in the command's own
+extraction. These items are open:
 
-* Setup and hold at the top in sign-off. The command's extraction takes each metal's
-  resistance per length from the kit's RC rules, which hold one width a layer, so it reads
-  the clock trunk's 0.16 um M6 runs as default-width wire. In that reading the top misses
-  setup by 42.3 ps at 684 north inputs and hold by 26.8 ps at FF at 214 endpoints
-  (signoff-top-6). The flow's own extraction of the same layout, with the constraints read
-  after it as sign-off reads them, gives setup +1.19 ps and hold +8.47 ps (eco-top-1), and
-  flat timing through both levels passes at SS and FF (ci-3).
-* DRC at the top. 5,569 markers of M4.W.3 and 120 of M4.S.2 remain, each inside one of the
-  120 kit SRAM layouts (signoff-top-6, ``make check-drc-sram``).
-* The record check, which compared the run's figures with those of an earlier layout. They
-  were renewed from flow-7 afterwards (signoff-top-6), and no whole run has read them since.
+* The top's whole sign-off run was not repeated on these layouts. Release 1.0's run on the
+  earlier layouts (signoff-top-6, release-1) passed power, IR, gate-level simulation,
+  crossings, LVS and the rest.
+* DRC at the top. Release 1.0's run left 5,569 markers of M4.W.3 and 120 of M4.S.2, each
+  inside one of the 120 kit SRAM layouts (``make check-drc-sram``). The SRAM layouts are
+  unchanged.
 
-The README's Closed and open section keeps the same list.
+The README's Closed and open section keeps the same list. Where a section below gives
+release 1.0's figures (flow-5's partition, flow-7's top), no run has repeated them on the
+clock-2 layouts, and the figure names its run.
 
 Outline
 -------
@@ -137,33 +134,25 @@ tck         west         40 ns   40 ns    40 ns
 tck is asynchronous to core_clk. Both clocks carry 21 ps of setup uncertainty and 8 ps of
 hold uncertainty in the constraints, with 5% derates early and late on every cell and net.
 
-From the clock pin, core_clk runs on a trunk of eight repeater stages (BUFx16f on 0.16 um
-M6 runs of up to 230 um) to the middle of the die, where it splits into equal branches to
-the eight partitions' root clock gates. Beside each root gate a tap drives the top's own
-registers nearest to that partition, through a delay chain that brings them to the
-partitions' mean arrival. Arrivals on flow-6 at SS, early and late, in the flow's
-extraction (clock-1), which flow-7's ECO left as they were, since it changed no clock cell:
+From the clock pin, core_clk runs on a trunk of 15 repeater stages (SLVT BUFx12f on M6 at
+its default width, 114 um apart) to the partitions' root clock gates, splitting at the middle
+of the die into equal branches. Beside each root gate a tap drives the top's own registers
+nearest to that partition, through a delay chain of up to four cells that brings them to the
+partitions' mean arrival. In the sign-off command's extraction the trunk ends at 588.0 ps
+(late, SS) in run clock-2. Flat timing through both levels (``make check-flat`` on the same
+layouts) puts the registers at these arrivals:
 
-====================================  ======================
-point                                 arrival (ps)
-====================================  ======================
-trunk at the middle of the die        177 early, 199 late
-trunk ends (root gates and taps)      377 to 385 early, 424 to 433 late
-partition clock pins                  423 to 434 early, 477 to 489 late
-taps after their delay chains         523 to 566 early, 592 to 641 late
-top pin registers, mean               788
-partitions' registers, mean           787.4
-====================================  ======================
+=========================  ======================  ======================
+registers                  SS (ps)                 FF (ps)
+=========================  ======================  ======================
+all 172,958                786.1 to 830.0          565.5 to 603.9
+partitions' means          797.7 to 810.5          577.9 to 588.1
+=========================  ======================  ======================
 
-The chip should therefore expect about 790 ps of insertion delay at SS from the core_clk
-pin to the block's registers. Across all 172,958 registers of both levels the spread
-was 63.3 ps at SS and 55.6 ps at FF in the flat timing of run ci-3, against the 120 ps
-allowed. The sign-off command reads the trunk's runs as default-width wire and puts the
-trunk's ends at 711 ps (late, SS) instead of about 430 ps, and the mean arrival at the top's
-registers at 1,064.6 ps at SS and 801.8 ps at FF, with tck at 473.1 ps and 319.4 ps
-(signoff-top-6). That reading is one of the open items above. The flow's latency at FF and
-of tck were not recorded. Coupling onto the trunk from the nets beside it was not analysed (Design review,
-case 3.6).
+The chip should therefore expect about 800 ps of insertion delay at SS and 585 ps at FF from
+the core_clk pin to the block's registers, with a spread of 43.9 ps at SS and 38.4 ps at FF
+against the 120 ps allowed. The latency of tck was not recorded. Coupling onto the trunk from
+the nets beside it was not analysed (design review, cases 3.6 and 4.7).
 
 Port budgets
 ------------
@@ -174,7 +163,8 @@ cycle, and they count from the mean core_clk arrival at those port registers, no
 clock pin. Sign-off takes the register at the mean arrival as the reference at each corner
 and holds every port register within 35.45 ps (5% of the period) of that mean. The chip's
 registers on the other side of these ports should therefore be clocked at the block's
-port-register arrival, about 788 ps after core_clk at SS on flow-6 and flow-7 (clock-1).
+port-register arrival, about 800 ps after core_clk at SS and 585 ps at FF on the layouts of
+clock-2 (flat timing, ``make check-flat``).
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +209,7 @@ port-register arrival, about 788 ps after core_clk at SS on flow-6 and flow-7 (c
 Every timing run drives the inputs from a BUFx4_ASAP7_75t_R and loads every output with
 3 fF. In func and bist the scan ports are not timed, since scan_en is 0.
 
-With 5% derates on each side of about 790 ps of clock, and no common-path credit on a path
+With 5% derates on each side of about 800 ps of clock, and no common-path credit on a path
 from a port, the reference register's late arrival and a pin register's early one differ
 by about a tenth of the latency. That comes out of the north inputs' window, which the
 specification's Ports section works through. The figures at the ports are these:
@@ -231,21 +221,27 @@ specification's Ports section works through. The figures at the ports are these:
      - setup
      - hold
      - run
-   * - flow-7 in the flow's extraction, constraints read after it
-     - +1.19 ps, TNS 0
-     - +8.47 ps
-     - eco-top-1, ci-3
-   * - flow-7 in sign-off, trunk read as default-width wire
-     - -42.3 ps at 684 north inputs
-     - -26.8 ps at FF at 214 endpoints
-     - signoff-top-6
+   * - clock-2 trial 4 in sign-off
+     - +4.15 ps
+     - +1.94 ps at FF
+     - clock-2
+   * - clock-2 trial 4 in the flow's extraction, constraints read after it
+     - +7.15 ps
+     - -6.14 ps at north outputs, which the flow's timer reads against the reference
+       register's late arrival (clock-2)
+     - clock-2
    * - flat, both levels, from the top's own reference register
      - met at SS and FF
      - met at SS and FF
-     - ci-3
+     - clock-2
+   * - release 1.0 (flow-7) in sign-off, trunk read as default-width wire
+     - -42.3 ps at 684 north inputs
+     - -26.8 ps at FF at 214 endpoints
+     - signoff-top-6
 
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
-flow-7, with the registers within 25.7 ps of their mean (signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
+clock-2's trial 4 (24 of 24 items) and on flow-7, with the registers within 25.7 ps of their
+mean (signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
 of their mean at SS and 14.6 ps at FF (signoff-top-3).
 
 Supply

@@ -18,4 +18,10 @@ detailed_route {*}$::all_args
 read_extraction 5_2_route_balance
 balance_clock {} 0
 
+# The port budgets' reference register is picked again on the extracted wires, as the ECO and
+# sign-off pick it. Repaired against the pick made at the tree, the north outputs' hold moved
+# by 15 ps between this stage and the ECO (runs/clock-2.rst).
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
 source $::env(FLOW_SCRIPTS)/route_repair.tcl

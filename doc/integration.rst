@@ -29,12 +29,12 @@ Delivered layouts
      - every check of the whole run passed; the record check failed on the moved wire
        length until the figures were recorded (run signoff-partition-2)
    * - top
-     - clock-2, trial 4: the trunk at M6's default width in 15 SLVT stages, with the
-       threshold ECO, the partition above inside
+     - clock-2, trial 5 (commit b2f1430): the trunk at M6's default width in 15 SLVT
+       stages, with the threshold ECO, the partition above inside
      - slack and clocks pass (``--only`` runs of clock-2); the whole run not repeated
 
 The top is not signed off. On these layouts the sign-off command's slack check passes (setup
-+4.15 ps at SS, hold +1.94 ps at FF) and its clocks check passes, in the command's own
++3.75 ps at SS, hold +1.94 ps at FF) and its clocks check passes, in the command's own
 extraction. These items are open:
 
 * The top's whole sign-off run was not repeated on these layouts. Release 1.0's run on the
@@ -221,14 +221,13 @@ specification's Ports section works through. The figures at the ports are these:
      - setup
      - hold
      - run
-   * - clock-2 trial 4 in sign-off
-     - +4.15 ps
+   * - clock-2 trial 5 in sign-off
+     - +3.75 ps
      - +1.94 ps at FF
      - clock-2
-   * - clock-2 trial 4 in the flow's extraction, constraints read after it
-     - +7.15 ps
-     - -6.14 ps at north outputs, which the flow's timer reads against the reference
-       register's late arrival (clock-2)
+   * - clock-2 trial 5 in the flow's extraction, constraints read after it
+     - +2.82 ps
+     - +5.27 ps
      - clock-2
    * - flat, both levels, from the top's own reference register
      - met at SS and FF

@@ -176,7 +176,7 @@ means that no hold delay meets both checks with 5 ps to spare.
 sign-off's reading                   trunk end  g_SS   g_FF   worst north W  setup / hold
 ===================================  =========  =====  =====  =============  =============
 release 1.0 (runs/slack-retry-1)     711.7      146.5  101.6  -89.8          -42.3 / -26.8
-release 1.1 (runs/clock-2, trial 4)  588.0      107.2  80.9   -5.1           +4.15 / +1.94
+release 1.1 (runs/clock-2, trial 5)  588.0      104.8  80.9   -6.7           +3.75 / +1.94
 ===================================  =========  =====  =====  =============  =============
 
 (The trunk's end is its late arrival at SS; g is taken on each corner's worst path, in ps.)
@@ -190,8 +190,8 @@ ICGx4, so its insertion in the slow view fell from 302-361 ps to 213-253 ps (181
 and 21 at FF) left the worst north input at W = -45 (design review, case 4.4); the trials
 came out better because the offsets fell with the SLVT tap trees and the shorter chains.
 The two handshake inputs, whose path passes a NAND2 and an AND5 into three registers, have
-the narrowest windows. In trial 4 tx_in_valid has W = -5.1 (setup +5.7, hold +1.9), while
-every other north input has W of +11.4 or more and every south input +46.7 or more, so a
+the narrowest windows. In trial 5 tx_in_valid has W = -6.7 (setup +3.75, hold +1.94), while
+every other north input has W of +11.3 or more and every south input +44.8 or more, so a
 5 ps margin on both checks is reached everywhere but at tx_in_valid.
 
 The reference register is the one nearest the mean in the session that reads the

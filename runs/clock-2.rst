@@ -78,6 +78,8 @@ trial  change                                       flow setup /     sign-off se
 3      three M6 spacings around the runs; last      +2.02 / -6.14    -3.34 / +5.48    -
        hold repair at 7 ps, not 10
 4      ECO margins of 7 ps setup and 5 ps hold      +7.15 / -6.14    +4.15 / +1.94    588.0
+5      route stage reads the constraints again on   +2.82 / +5.27    +3.75 / +1.94    588.0
+       the extracted wires before its repair
 =====  ===========================================  ===============  ===============  ========
 
 Trial 1 read 17.7 ps worse in sign-off than in the flow. The two extractions agree on each
@@ -120,6 +122,14 @@ next worst W                  +11.4 (tx_in_data[11])      +52.8
 worst setup / hold            +4.5 / +1.9                 +5.4 / +23.2
 ============================  ==========================  ==========================
 
+CI on trial 4's scripts (ci-8, commit c1c4081) failed the project's flow-results check: the
+flow's last report ended at hold -6.14 ps at the north outputs with no pending row. The route
+stage had repaired hold to +9.37 ps against the reference register picked at the tree, and
+the ECO, which picks it again on the extracted wires as sign-off does, then read -6.14 ps:
+the pick moved the outputs' hold by 15 ps. Trial 5 reads the constraints again before the
+route stage's repair, and the flow ends clean. Its sign-off slack check passes (setup
++3.75 ps at tx_in_valid, hold +1.94 ps), and it is the layout that the later records use.
+
 Other targets on trial 4
 ------------------------
 
@@ -135,9 +145,9 @@ flat worst setup inside the top        -                +9.9 ps
 What is not met or not explained
 --------------------------------
 
-* Margins of 5 ps on both checks at every north input are not reached: hold is +1.94 ps at
-  tx_in_valid, whose window is 5.1 ps short of that bar after the ECO (0.2 ps above it in
-  trial 3). Every other input has 5 ps on both checks to spare or can trade for it.
+* Margins of 5 ps on both checks at every north input are not reached: tx_in_valid has setup
+  +3.75 ps and hold +1.94 ps in trial 5, a window 6.7 ps short of that bar (5.1 ps in trial 4,
+  0.2 ps above it in trial 3). Every other input has W of +11.3 ps or more in trial 5.
 * The flow reads hold at the north outputs (rx_out_data[222]) at -6.18 ps in trials 3 and 4,
   where sign-off's worst hold at FF is +1.94 ps. The cause is the timers, not the layout: with
   our constraints sourced on sign-off's own database and FF parasitics, OpenSTA times that

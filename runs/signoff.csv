@@ -36,15 +36,15 @@ shaping_partition,bench_tx_latency_cycles,87
 shaping_partition,bench_tx_partial_amplitudes_per_cycle,51.2
 shaping_partition,bench_workload_end_ns,3226.6
 shaping_partition,bench_workload_start_ns,1808.6
-shaping_partition,cell_area_um2,15998.6
+shaping_partition,cell_area_um2,15798.5
 shaping_partition,core_area_um2,30326.4
 shaping_partition,die_area_um2,31100.9
 shaping_partition,excepted_endpoints,0
 shaping_partition,exceptions,4
-shaping_partition,hold_slack_ns,0.007694
+shaping_partition,hold_slack_ns,0.009018
 shaping_partition,period_ns,0.709
-shaping_partition,power_mw,70.7868
-shaping_partition,setup_slack_ns,0.00337
+shaping_partition,power_mw,70.688
+shaping_partition,setup_slack_ns,0.008331
 shaping_partition,synth_cells,83713
 shaping_partition,timed_endpoints,139998
-shaping_partition,wire_length_um,710398
+shaping_partition,wire_length_um,731260

@@ -11,36 +11,30 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**Release 1.0 is commit a5448c3.** It was built from a clean checkout by one script
-(runs/release-1.rst): both levels to GDS, `make views`, and `make signoff` with
-`signoff run --release` at each level, then the SRAM marker check and the own checks. The
-figures below come from that run unless a row says otherwise; the clean-clone CI run of the
-same commit repeated the flow's and the own checks' figures (runs/ci-4.rst). Commits since
-the release change the unit benches, the own-check lists, an analysis script, records and
-documents, and no RTL, constraint or layout script; the clean-clone CI runs of later commits
-repeated the same figures (runs/ci-5.rst).
+**The layouts here are those of commit b2f1430** (the partition's is unchanged since 8e5c3ba,
+which shortened the clock at both levels), built so
+that the top's timing closes in the sign-off command's own reading (runs/clock-2.rst). The
+partition's tree and clock gates are SLVT, which cut its insertion delay at SS from 302-361
+ps to 213-253 ps. The top's trunk is drawn at M6's default width, the only width that the
+command's extraction reads as drawn, with 15 SLVT repeaters from the port to each root gate,
+and its runs are drawn in 10 um pieces so that the command reads them as a distributed line.
+The figures below come from those layouts unless a row says otherwise.
 
-**The partition is signed off; the top is not.** The partition's release run ended in
-SIGNOFF PASS, 29 checks passed. The top's release run passed 28 checks, among them power
-(610 mW with the partitions), IR (1.36%), gate-level simulation, mutants, clocks, levels
-(which found the partition's passing run) and record, and ended in SIGNOFF FAIL on the two
-items that `signoff/pending` lists as 'tool:' rows, since a release allows nothing open. The
-command's extraction takes each metal's resistance per length from the kit's RC rules,
-which hold one width a layer, so it reads the clock trunk's 0.16 um runs as default-width
-wire, and in that reading the top misses setup by 42.3 ps and hold by 26.8 ps. The flow's
-own extraction of the same layout gives setup +1.19 ps and hold +8.47 ps, and flat timing
-through both levels passes; those stand in. No trunk at the default width can meet the
-north inputs either: the fastest, timed at the command's own reading of M6, is 140 to 200 ps
-slower than the drawn runs (runs/slack-retry-1.rst). The deck's only markers at the top (M4.W.3 and
-M4.S.2) lie inside the kit's SRAM layouts, which `make check-drc-sram` shows for every one.
+**The partition is signed off again; the top passes slack and clocks, with its whole run not
+repeated.** The partition's whole sign-off run on these layouts passed 28 checks and failed
+only `record`, because its wire length had moved 2.9% from `runs/signoff.csv`; run again with
+`--record`, it ended in SIGNOFF PASS with the same figures (runs/signoff-partition-2.rst). On
+the top, `signoff run --only slack` passes (setup +3.75 ps, hold +1.94 ps, against -42.3 and
+-26.8 ps for release 1.0; trial 5 of runs/clock-2.rst) and `--only clocks` passes 24 of 24.
+The old pending slack row is gone, since the command noted on trial 4 that nothing failed
+under it. The top's whole run (deck, LVS, power, IR, gate-level simulation and the rest) was
+not repeated on these layouts; it is listed as open below. A 5 ps margin on both checks is
+reached at every port but tx_in_valid, whose window is 6.7 ps short of it (specification,
+Ports).
 
-The partition is flow-5's layout (scripts of commit aee506b, runs/flow-5.rst), and the top is
-flow-7's: flow-6's layout with the clock trunk drawn as 0.16 um M6 runs (runs/clock-1.rst)
-and a post-route ECO that swaps thresholds on the port paths that miss once the constraints
-are read on the extracted wires, as sign-off reads them (runs/eco-top-1.rst). The release
-rebuilt both with the same figures; the partition's database came out byte for byte the
-same. The hand-off views (`make views`, described in the Hand-off views document) and the
-Kpalime-DM integration notes are in place.
+**Release 1.0 is commit a5448c3** (runs/release-1.rst): the partition signed off, the top
+open on its slack and the two deck rows. Its figures are in that record and in the earlier
+rows of `runs/README.rst`.
 
 **RTL freeze** is declared at commit 7311b27, the last RTL change. Every run since used
 that RTL. A later RTL change needs a reason from a report, a review or a failing test.
@@ -51,57 +45,56 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload`, goals of both release runs (runs/release-1.rst) |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition +3.37 ps at every endpoint (sign-off), +0.22 ps (flow); top +1.19 ps in the flow's extraction with the constraints read after it (flow-7), -42.3 ps at 684 north inputs in sign-off, which reads the trunk's wide runs at the default width (a tool row); flat timing through both levels met | runs/release-1.rst; runs/eco-top-1.rst; runs/ci-4.rst |
-| hold at SS and FF | 0 ps or more | partition +7.69 ps (sign-off), +8.08 ps (flow); top +8.47 ps (flow-7, flow's extraction), -26.8 ps at FF at 214 endpoints in sign-off's narrow reading; flat met | same |
-| port budgets | north 320 ps, south 280 ps | in the constraints; the sdc check passes at both levels; port registers within 25.7 ps (top) and 27.8 ps (partition) of their mean against 35.45 ps | signoff `sdc` and `clocks`, runs/release-1.rst |
-| clock skew through the hierarchy | 120 ps at most | 63.3 ps at SS and 55.6 ps at FF across 172,958 registers; flat setup and hold met at SS and FF, with the port budgets counted from the top's own reference register | `make check-flat` in the clean-clone CI runs of the release commit and of 87408c7 (runs/ci-4.rst, runs/ci-5.rst) |
-| SLVT share | 28% at most | 15.88% of 809,916 instances of the routed layouts | `make check-slvt`, runs/ci-4.rst |
-| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/ci-4.rst |
-| idle power | 15% of full load at most | 5.4% (26.42 of 489.75 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; sign-off's workload power of the whole block 610 mW (TT, partitions from their own run) | `make check-power`, runs/ci-4.rst; runs/release-1.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
-| partial-load power | 50% of full load at most | 43.9% (214.93 mW) | `make check-power`, runs/ci-4.rst |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial 48 of 120, all on engines 0 and 1 | `make check-sram-enable`, runs/ci-4.rst |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.30% on VSS; top 1.20% on VDD and 1.36% on VSS from the bump sites (both sign-off) | runs/release-1.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20 in control; top the same; of the 6 survivors 5 proved unreachable and the sixth (an engine gate held open) caught by `make check-engine` | runs/release-1.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
+| setup at SS, 5% OCV | 0 ps or more | partition +8.33 ps (sign-off), +4.78 ps (flow); top +3.75 ps in sign-off (`--only slack`), +2.82 ps in the flow; flat timing through both levels met (+4.7 ps inside the partitions, +9.9 ps inside the top) | runs/signoff-partition-2.rst; runs/clock-2.rst (trial 5); `make check-flat` |
+| hold at SS and FF | 0 ps or more | partition +9.02 ps (sign-off), +9.55 ps (flow); top +1.94 ps at FF in sign-off, +5.27 ps in the flow; flat met | same |
+| port budgets | north 320 ps, south 280 ps | in the constraints; the partition's port registers within 14.9 ps of their mean against 35.45 ps (sign-off); the top's `clocks` check passes | runs/signoff-partition-2.rst; runs/clock-2.rst |
+| clock skew through the hierarchy | 120 ps at most | 43.9 ps at SS and 38.4 ps at FF across 172,958 registers; flat setup and hold met at SS and FF | `make check-flat` on the layouts of 8e5c3ba (runs/clock-2.rst) |
+| SLVT share | 28% at most | 18.93% of 791,193 instances of the routed layouts | `make check-slvt`, runs/clock-2.rst |
+| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/clock-2.rst |
+| idle power | 15% of full load at most | 7.7% (40.20 of 524.23 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power`, runs/clock-2.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
+| partial-load power | 50% of full load at most | 45.3% (237.49 mW) | `make check-power`, runs/clock-2.rst |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable`, runs/clock-2.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.36% on VSS (sign-off, these layouts); top 1.20% and 1.36% in release 1.0's run, not repeated | runs/signoff-partition-2.rst; runs/release-1.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition passes (these layouts); top as in release 1.0: 28 of 30 and 19 of 20 in control; of the 6 survivors 5 proved unreachable and the sixth (an engine gate held open) caught by `make check-engine` | runs/signoff-partition-2.rst, runs/release-1.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/release-1.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
 
 ## Closed and open
 
-Closed: the specification with its review table, the reference model and its vectors, the
+Closed: the specification with its review tables, the reference model and its vectors, the
 whole RTL at full size (frozen), the testbench (nine runs, passing from zero, from random
 starts and from all ones), constraints for the three modes, synthesis, floorplan with a
 routing corridor through the partition's SRAM columns, power grid, scan insertion with
-every chain shifting on the final netlists of both levels (12 of 12 and 104 of 104), BIST
-through the TAP on the final netlists (with a stuck SRAM cell reported at partition 5 as its
-bad case), clock trees at both levels with the top's trunk (drawn as 0.16 um M6 runs, eight
-stages, runs/clock-1.rst) and taps, the post-route ECO stages of both levels, routing and
-GDS at both levels with no router violation, the partition's release run (SIGNOFF PASS,
-runs/release-1.rst), the top's release run with every check passed but the two 'tool:'
-items below (the same record), the top's power and IR on its final layout,
-equivalence of both routed netlists with their RTL, the project's own checks on the final
-layouts (SLVT share, gated flops, unknown outputs after reset, scan shift, BIST, flat
-timing, idle and partial-load power, SRAM enables, proofs of unreachable mutants, the
-engine's unit bench with its clock-gate check, the TAP, dematcher and top smoke unit
-benches (runs/unit-benches-1.rst), layout integrity, equivalence, the flow's results and
-the SRAM deck markers, each seen to fail on a bad input), the hand-off views of both
-levels (`make views`, runs/views-1.rst, written again by the release run), the integration notes, release 1.0 at commit a5448c3 from a clean
-checkout (runs/release-1.rst), and CI, which passed on a clean clone of that commit with exit
-status 0 in 46 minutes beside the top's release run (runs/ci-4.rst), and again on commits
-87408c7, fd23bbe and 44e868e in 39, 30 and 29 minutes (runs/ci-5.rst).
+every chain shifting on the final netlists of both levels, BIST through the TAP on the final
+netlists, clock trees at both levels (the partition's in SLVT, the top's trunk at M6's default
+width in 15 stages, with taps, runs/clock-2.rst), the post-route ECO stages of both levels,
+routing and GDS at both levels with no router violation, the partition's sign-off on these
+layouts (every check passed; the record check after `--record`, runs/signoff-partition-2.rst),
+the top's slack and clocks in the sign-off command's own reading on these layouts (the
+'tool:' slack row of release 1.0 is closed), equivalence of both routed netlists with their
+RTL, the project's own checks (SLVT share, gated flops, unknown outputs after reset, scan
+shift, BIST, flat timing, idle and partial-load power, SRAM enables, proofs of unreachable
+mutants, the engine's unit bench with its clock-gate check, the TAP, dematcher and top smoke
+unit benches, layout integrity, equivalence, the flow's results and the SRAM deck markers,
+each seen to fail on a bad input), the integration notes, release 1.0 at commit a5448c3
+(runs/release-1.rst), and CI on clean clones (runs/ci-8.rst).
 
-Open, each listed with its figure in `signoff/pending`:
+Open:
 
-- the top's slack, where the sign-off command's extraction reads the trunk's 0.16 um runs
-  as default-width wire (a 'tool:' row, tried again with the same figures in
-  runs/slack-retry-1.rst, which also sets out the three trunk designs; the flow's own timing
-  and flat timing stand in and pass);
+- the top's whole sign-off run on these layouts (deck, LVS, routing, power, IR, gate-level
+  simulation, mutants and the rest) was not repeated; release 1.0's run passed all of them
+  but the deck rows below on the earlier layouts;
 - the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
-  check-drc-sram` ('tool:' rows).
+  check-drc-sram` ('tool:' rows in `signoff/pending`, from release 1.0's run);
+- a 5 ps margin on both checks at tx_in_valid, whose window is 6.7 ps short of it in
+  sign-off's reading (it passes both checks, by +3.75 and +1.94 ps);
+- the flow reads hold at the north outputs far worse than sign-off does (rx_out_data[222]:
+  -6.18 ps against +48.09 ps on sign-off's own files), since its timer takes an output's
+  reference register at its late arrival, so its ECO slows output buffers that need no
+  delay (runs/clock-2.rst).
 
-The top's release run ends in SIGNOFF FAIL on exactly these items, so release 1.0 signs off
-the partition and not the top. Design review cases 3.6 (coupling onto the clock trunk) and
-3.9 (single vias at the trunk's repeater stubs, with no current limits in the kit) stay open
-risks that no run checks.
+Design review cases 3.6 and 4.7 (coupling onto the clock trunk) and 3.9 (single vias at the
+trunk's repeater stubs, with no current limits in the kit) stay open risks that no run checks.
 
 Of six surviving mutants, five are proved unreachable (`tests/units/mutants/run.sh`,
 runs/function-checks.rst). The sixth, an engine clock gate held open, changes only that

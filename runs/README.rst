@@ -593,3 +593,47 @@ give that figure.
      - 0
      - -
      - `clock-2 <clock-2.rst>`_
+   * - clock-2 trial 5
+     - top
+     - b2f1430
+     - route stage reads the constraints again before repair; sign-off --only slack and clocks pass (WNS and hold: flow / sign-off)
+     - +2.82 / +3.75
+     - -
+     - +5.27 / +1.94
+     - -
+     - 0
+     - -
+     - `clock-2 <clock-2.rst>`_
+   * - signoff-partition-2
+     - partition
+     - 8e5c3ba layout
+     - whole sign-off twice: all checks but record, then SIGNOFF PASS with --record
+     - +8.33
+     - 0
+     - +9.02
+     - -
+     - 0
+     - 15,798
+     - `signoff-partition-2 <signoff-partition-2.rst>`_
+   * - ci-8
+     - both
+     - c1c4081
+     - clean-clone CI, exit 2: flow-results (top's phantom output hold) and check-power (killed for memory beside a sign-off run)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `ci-8 <ci-8.rst>`_
+   * - ci-9
+     - both
+     - a0a5127
+     - clean-clone CI, exit 0, 37 minutes, alone; 34 passed
+     - +4.66 / +2.82
+     - 0 / 0
+     - +9.56 / +5.27
+     - -
+     - 0
+     - -
+     - `ci-8 <ci-8.rst>`_

@@ -27,3 +27,21 @@ Two parts failed:
 
 The flows reached GDS at both levels with no router violation, and the model's test, the
 sign-off command's RTL checks and the early runs at both levels passed.
+
+CI-9: commit a0a5127, alone
+---------------------------
+
+The same script on a fresh clone of commit a0a5127 (layout scripts of b2f1430), with nothing
+else on the machine, 19:36 to 20:14 (37 minutes): ``CI exit 0``, 34 passed and 0 failed among
+the own checks and their bad inputs. The flows' last reports::
+
+    pass shaping_partition setup +4.66 ps
+    pass shaping_partition hold +9.56 ps
+    pass kpalime_dm setup +2.82 ps
+    pass kpalime_dm hold +5.27 ps
+
+with no router violation at either level. SLVT 19.01% of 791,928 instances, gated flops
+99.20% of 173,055, flat timing met at SS and FF with a spread of 43.9 ps and 38.4 ps across
+172,958 registers, and standard-cell power at SS of 525.26 mW at full load, 237.97 mW
+(45.3%) at partial load and 40.38 mW (7.7%) in idle; at partial load 48 of 120 SRAMs enabled
+or clocked, in idle none.

@@ -158,3 +158,9 @@ What is not met or not explained
   the ECO's 25 hold swaps in trial 4 slowed output buffers. Inputs agree between the two.
 * The estimate of the split was pessimistic by about 45 ps of W (design review, case 4.4);
   the offsets that fell are measured per trial, not predicted.
+
+Pictures
+--------
+
+runs/kpalime_dm_final.png and runs/shaping_partition_final.png are drawn again from trial 5's
+top GDS and this partition's GDS, with the commands given in runs/eco-top-1.rst.

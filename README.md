@@ -45,15 +45,15 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | --- | --- | --- | --- |
 | throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload`, goals of both release runs (runs/release-1.rst) |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial` |
-| setup at SS, 5% OCV | 0 ps or more | partition +8.33 ps (sign-off), +4.78 ps (flow); top +3.75 ps in sign-off (`--only slack`), +2.82 ps in the flow; flat timing through both levels met (+4.7 ps inside the partitions, +9.9 ps inside the top) | runs/signoff-partition-2.rst; runs/clock-2.rst (trial 5); `make check-flat` |
-| hold at SS and FF | 0 ps or more | partition +9.02 ps (sign-off), +9.55 ps (flow); top +1.94 ps at FF in sign-off, +5.27 ps in the flow; flat met | same |
+| setup at SS, 5% OCV | 0 ps or more | partition +8.33 ps (sign-off), +4.66 ps (flow, ci-9); top +3.75 ps in sign-off (`--only slack`), +2.82 ps in the flow; flat timing through both levels met (+4.7 ps inside the partitions, +9.9 ps inside the top) | runs/signoff-partition-2.rst; runs/clock-2.rst (trial 5); `make check-flat` |
+| hold at SS and FF | 0 ps or more | partition +9.02 ps (sign-off), +9.56 ps (flow, ci-9); top +1.94 ps at FF in sign-off, +5.27 ps in the flow; flat met | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; the partition's port registers within 14.9 ps of their mean against 35.45 ps (sign-off); the top's `clocks` check passes | runs/signoff-partition-2.rst; runs/clock-2.rst |
-| clock skew through the hierarchy | 120 ps at most | 43.9 ps at SS and 38.4 ps at FF across 172,958 registers; flat setup and hold met at SS and FF | `make check-flat` on the layouts of 8e5c3ba (runs/clock-2.rst) |
-| SLVT share | 28% at most | 18.93% of 791,193 instances of the routed layouts | `make check-slvt`, runs/clock-2.rst |
-| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/clock-2.rst |
-| idle power | 15% of full load at most | 7.7% (40.20 of 524.23 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power`, runs/clock-2.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
-| partial-load power | 50% of full load at most | 45.3% (237.49 mW) | `make check-power`, runs/clock-2.rst |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable`, runs/clock-2.rst |
+| clock skew through the hierarchy | 120 ps at most | 43.9 ps at SS and 38.4 ps at FF across 172,958 registers; flat setup and hold met at SS and FF | `make check-flat`, runs/ci-8.rst (ci-9) |
+| SLVT share | 28% at most | 19.01% of 791,928 instances of the routed layouts | `make check-slvt`, runs/ci-8.rst (ci-9) |
+| flops behind clock gates | 95% at least | 99.2% of 173,055 flops of the synthesized netlists, gates at all three levels | `make check-gating`, runs/ci-8.rst (ci-9) |
+| idle power | 15% of full load at most | 7.7% (40.38 of 525.26 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power`, runs/ci-8.rst (ci-9); runs/power-1.rst and runs/unknowns-1.rst for the method |
+| partial-load power | 50% of full load at most | 45.3% (237.97 mW) | `make check-power`, runs/ci-8.rst (ci-9) |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable`, runs/ci-8.rst (ci-9) |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.36% on VSS (sign-off, these layouts); top 1.20% and 1.36% in release 1.0's run, not repeated | runs/signoff-partition-2.rst; runs/release-1.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition passes (these layouts); top as in release 1.0: 28 of 30 and 19 of 20 in control; of the 6 survivors 5 proved unreachable and the sixth (an engine gate held open) caught by `make check-engine` | runs/signoff-partition-2.rst, runs/release-1.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/release-1.rst |
@@ -77,7 +77,9 @@ shift, BIST, flat timing, idle and partial-load power, SRAM enables, proofs of u
 mutants, the engine's unit bench with its clock-gate check, the TAP, dematcher and top smoke
 unit benches, layout integrity, equivalence, the flow's results and the SRAM deck markers,
 each seen to fail on a bad input), the integration notes, release 1.0 at commit a5448c3
-(runs/release-1.rst), and CI on clean clones (runs/ci-8.rst).
+(runs/release-1.rst), and CI, which failed on a clean clone of the first form of these scripts (ci-8) and passed
+on commit a0a5127 with exit status 0 in 37 minutes, 34 own checks and bad inputs passed
+(runs/ci-8.rst).
 
 Open:
 

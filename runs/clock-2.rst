@@ -164,3 +164,13 @@ Pictures
 
 runs/kpalime_dm_final.png and runs/shaping_partition_final.png are drawn again from trial 5's
 top GDS and this partition's GDS, with the commands given in runs/eco-top-1.rst.
+
+Top's IR, power and electrical checks
+-------------------------------------
+
+After the landing, ``signoff run signoff/kpalime_dm.toml --only ir,power,electrical -j 8`` on
+trial 5's layouts (20:35 to 20:53, alone): all three pass. IR drop at 1.25 times full load is
+0.991% on VDD and 1.2604% on VSS against 1.8% (release 1.0: 1.20% and 1.36%), the workload
+power of the whole block 616.2 mW at TT with 100% of pins annotated, and every slew,
+capacitance and fanout item passes. The deck, LVS and the rest of the top's checks were not
+run.

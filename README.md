@@ -54,7 +54,7 @@ that RTL. A later RTL change needs a reason from a report, a review or a failing
 | idle power | 15% of full load at most | 7.7% (40.38 of 525.26 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power`, runs/ci-8.rst (ci-9); runs/power-1.rst and runs/unknowns-1.rst for the method |
 | partial-load power | 50% of full load at most | 45.3% (237.97 mW) | `make check-power`, runs/ci-8.rst (ci-9) |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable`, runs/ci-8.rst (ci-9) |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.36% on VSS (sign-off, these layouts); top 1.20% and 1.36% in release 1.0's run, not repeated | runs/signoff-partition-2.rst; runs/release-1.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.36% on VSS; top 0.99% on VDD and 1.26% on VSS (both sign-off, these layouts) | runs/signoff-partition-2.rst; runs/clock-2.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition passes (these layouts); top as in release 1.0: 28 of 30 and 19 of 20 in control; of the 6 survivors 5 proved unreachable and the sixth (an engine gate held open) caught by `make check-engine` | runs/signoff-partition-2.rst, runs/release-1.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/release-1.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis |
@@ -83,9 +83,10 @@ on commit a0a5127 with exit status 0 in 37 minutes, 34 own checks and bad inputs
 
 Open:
 
-- the top's whole sign-off run on these layouts (deck, LVS, routing, power, IR, gate-level
-  simulation, mutants and the rest) was not repeated; release 1.0's run passed all of them
-  but the deck rows below on the earlier layouts;
+- the top's whole sign-off run on these layouts was not repeated: slack, clocks, IR, power and
+  electrical pass in `--only` runs (runs/clock-2.rst), while the deck, LVS, routing, gate-level
+  simulation, mutants and the rest were not run; release 1.0's run passed all of them but the
+  deck rows below on the earlier layouts;
 - the top's M4.W.3 and M4.S.2 deck markers, every one inside a kit SRAM layout by `make
   check-drc-sram` ('tool:' rows in `signoff/pending`, from release 1.0's run);
 - a 5 ps margin on both checks at tx_in_valid, whose window is 6.7 ps short of it in

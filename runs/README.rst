@@ -637,3 +637,14 @@ give that figure.
      - 0
      - -
      - `ci-8 <ci-8.rst>`_
+   * - clock-2 top checks
+     - top
+     - b2f1430
+     - sign-off --only ir,power,electrical on trial 5: all pass, IR 0.99 / 1.26% against 1.8%, 616.2 mW at TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock-2 <clock-2.rst>`_

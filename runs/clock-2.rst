@@ -174,3 +174,22 @@ trial 5's layouts (20:35 to 20:53, alone): all three pass. IR drop at 1.25 times
 power of the whole block 616.2 mW at TT with 100% of pins annotated, and every slew,
 capacitance and fanout item passes. The deck, LVS and the rest of the top's checks were not
 run.
+
+Sign-off report lines
+---------------------
+
+Trial 5, ``--only slack`` (410 s) and ``--only clocks`` (2,630 s, beside the partition's run)::
+
+    PASS  slack        63 of 63 items passed, 410 s
+    figures: period_ns=0.709 setup_slack_ns=0.00375 hold_slack_ns=0.00194
+    PASS  clocks       24 of 24 items passed, 2630 s
+
+Trial 5, ``--only ir,power,electrical``::
+
+    PASS  electrical   19 of 19 items passed, 313 s
+    PASS  power        4 of 4 items passed, 324 s
+    PASS  ir           2 of 2 items passed, 1084 s
+    ir drop/VDD pass 0.991 % (at most 1.8), 6.94 mV at clkbuf_leaf_14_clock_tap_2_net (676.026, 175.77)
+    ir drop/VSS pass 1.2604 % (at most 1.8), 8.82 mV at clock_trunk_3_4_0 (1142.96, 162)
+
+Release 1.0's figures for the same checks are in runs/release-1.rst and runs/slack-retry-1.rst.

@@ -501,10 +501,11 @@ rising edge of tck, and tdo is sampled at the rising edge.
      - Run-Test/Idle
 
 The host repeats the data-register read until bit 1 (finished) or bit 2 (aborted) is set. A
-passing run reads 0x00FF0002, which is finished, with all eight partitions finished (bits
-23..16) and none failed (bits 15..8). A failing partition p sets bit 8 + p. The host must
-read with data-register scans only, because loading another instruction or resetting the
-TAP aborts the run, and loading BIST again restarts it.
+read with bits 2..0 all zero means that a core reset has cleared the result, and the host
+starts the run again. A passing run reads 0x00FF0002, which is finished, with all eight
+partitions finished (bits 23..16) and none failed (bits 15..8). A failing partition p sets
+bit 8 + p. The host must read with data-register scans only, because loading another
+instruction or resetting the TAP aborts the run, and loading BIST again restarts it.
 
 A run holds traffic as a table write does. ``tx_in_ready`` stays low and RX blocks come out
 as zero with ``rx_out_error`` until it ends, and it starts only once every engine is empty.

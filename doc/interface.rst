@@ -87,7 +87,9 @@ bits    field                       meaning
 79..76  opcode                      0 no operation, 1 table write, 2 engine mask,
                                     3 tables complete, others no operation
 75..72  target (table write)        0 root SRAM, 1 level-2 exact SRAM (A),
-                                    2 level-2 bounded SRAM (B), 3 flop tables
+                                    2 level-2 bounded SRAM (B), 3 flop tables,
+                                    4 to 15 write nothing, but hold traffic as
+                                    a table write does
 71..64  address (table write)       word address (7 bits used for targets 1 and 2)
 63..0   data (table write)          the word
 39..0   mask (engine mask)          bit 5p+e enables engine e of partition p
@@ -140,9 +142,10 @@ Transmit path
 -------------
 
 A payload beat is taken when ``tx_in_valid`` and ``tx_in_ready`` are high and
-``tx_in_config`` is low. While the tables are valid, every payload beat taken gives
-exactly one ``tx_out_valid`` beat, in the order taken, after a fixed latency. Block k of
-the output beat holds the amplitudes of block k of the input beat.
+``tx_in_config`` is low. A beat that has not been taken may be changed or withdrawn.
+While the tables are valid, every payload beat taken gives exactly one ``tx_out_valid``
+beat, in the order taken, after a fixed latency. Block k of the output beat holds the
+amplitudes of block k of the input beat.
 
 ``tx_in_ready`` is driven from a register. It is low:
 
@@ -159,10 +162,11 @@ before the "tables complete" beat is lost, and payload taken after it is shaped,
 no gap needed by the source.
 
 Block k of payload beat b (counted from reset) goes to partition 2k + (b mod 2). Each
-partition deals its blocks round-robin to its enabled engines, and an engine takes one
-block per 10 cycles in each direction. With all 40 engines enabled, a beat can be taken
-every cycle. With two engines a partition, a partition takes one block per 5 cycles and
-``tx_in_ready`` paces the source to 40% of the beats.
+partition deals its blocks round-robin to its enabled engines. A TX beat waits until the
+next engine is free, and an RX block goes to the first free enabled engine from the next
+one on. An engine takes one block per 10 cycles in each direction. With all 40 engines
+enabled, a beat can be taken every cycle. With two engines a partition, a partition takes
+one block per 5 cycles and ``tx_in_ready`` paces the source to 40% of the beats.
 
 Receive path
 ------------
@@ -175,9 +179,11 @@ or as 80 zero bits with ``rx_out_error`` set when:
 * the block is flagged by the dematcher (see Shaping code);
 * the tables are invalid, a table write is waiting or in progress, or a BIST run holds
   traffic (the block is not dealt);
-* its partition has no enabled engine free (RX overflow: counted, and STATUS bit 2 set).
+* its partition has no enabled engine free (RX overflow, which sets STATUS bit 2).
 
-RX beats that arrive while the core is in reset give no output.
+RX beats that arrive while the core is in reset give no output. RX beats that arrive
+before the cycle in which ``tx_in_ready`` first rises after ``core_rst_n`` is released may
+give no output, and every later one is answered.
 
 Engine mask
 -----------
@@ -202,6 +208,8 @@ SRAM port, table       Table writes and BIST reach an SRAM only while every engi
 write and BIST         so they never meet a read.
 TX beat and table      A configuration beat and a payload beat are never taken together:
 write                  ready is low from the cycle after a configuration beat is taken.
+configuration beat     A beat taken before the run holds traffic is carried out before the
+and BIST run           run reaches any SRAM.
 RX beat during table   The RX block is not dealt and comes out in its place with
 write or BIST          ``rx_out_error`` set.
 engine slot            The top deals a block only to an engine that is free. A TX beat waits
@@ -262,6 +270,11 @@ bits     content
 15..5    zero
 31..16   payload beats discarded while the tables were invalid (saturating)
 =======  ==================================================================
+
+Bit 0 passes its own synchronizer. The other bits show the core as it was up to eight
+rising edges of ``tck`` before the capture, counting edges only, because the crossing
+refreshes them on ``tck``, so after ``tck`` has been stopped the first capture can show
+the state of when it stopped.
 
 BIST register:
 

@@ -85,7 +85,10 @@
       "+test=tap_reset",
       "+test=mask_widen",
       "+test=rx_errors",
-      "+test=bist"
+      "+test=bist",
+      "+test=short_reset",
+      "+test=reset_in_flight",
+      "+test=tap_power_up"
     ]
   },
   "spec": "doc/specification.rst",

@@ -331,13 +331,16 @@ trst_n      tck       resets the TAP directly, on      ends any BIST instruction
 These rules hold at release:
 
 * core_clk must run while core_rst_n is low, because every core register has a synchronous
-  reset (the kit's scan flops have no asynchronous one). The shortest core reset that the
-  testbench applies is 20 ns, about 28 cycles (``test=bist``).
+  reset (the kit's scan flops have no asynchronous one). A core reset may be of any
+  length. The shortest that the testbench applies is a pulse of about 0.2 ns, between two
+  rising edges (``test=short_reset``).
 * ``tx_in_ready``, ``tx_out_valid`` and ``rx_out_valid`` fall as soon as core_rst_n falls.
   ``tx_in_ready`` stays low until the reset has reached every partition, and the first beat
   offered once it is high is taken.
 * trst_n is released with tms high, which keeps the TAP in Test-Logic-Reset whatever the
-  timing of the release.
+  timing of the release. It is held low for at least three core_clk cycles with core_clk
+  running, because the core half of the status crossing settles only then. tck may be
+  stopped meanwhile (``test=tap_power_up``).
 * A BIST instruction loaded while the core is in reset, or within about three tck periods
   after the reset ends, ends at once as aborted.
 * The tester holds core_rst_n released while the chains shift, since the reset synchronizer

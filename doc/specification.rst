@@ -458,8 +458,11 @@ when the next block for that engine arrives, so a beat is taken every cycle. Wit
 engines a partition, ready paces the source to 40% of the beats.
 
 Because the synchronous reset reaches the pin registers only some cycles after
-``core_rst_n`` falls, the handshake outputs are also cut by synchronizers cleared
-straight from the pin, so no beat is taken or given once the reset is asserted.
+``core_rst_n`` falls, the handshake outputs are also cut by release flags cleared
+straight from the pin. Each flag is a two-stage synchronizer followed by six more
+stages, the depth of the carried reset, so it opens in the cycle in which that reset lets
+go of the pin registers. No beat is taken or given from the assertion until then, however
+short the reset.
 
 Crossings
 ~~~~~~~~~

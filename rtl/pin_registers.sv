@@ -57,8 +57,8 @@ module pin_registers (
   end
 
   // The synchronous reset reaches the pin registers only some cycles after core_rst_n falls, so
-  // the handshake outputs are also cut by a synchronizer cleared straight from the pin. No beat is
-  // taken or given once the reset is asserted.
+  // the handshake outputs are also cut by a flag cleared straight from the pin, which opens only
+  // once that reset has let go. No beat is taken or given from the assertion until then.
   assign tx_in_ready = ready_register && north_released;
 
   // One copy of the take for each block slot, for the clock gates of the slot's next stage. The

@@ -17,6 +17,10 @@ module reset_control (
 );
 
   logic       synchronized_rst_n;
+  logic       north_synchronized;
+  logic       south_synchronized;
+  logic [5:0] north_release_stage;
+  logic [5:0] south_release_stage;
   logic [5:0] west_stage;
   logic [1:0] trunk_stage;
   logic [2:0] center_stage;
@@ -37,20 +41,36 @@ module reset_control (
     .q      (synchronized_rst_n)
   );
 
-  // release flags at the handshake pins in the middle of each edge
+  // Release flags at the handshake pins in the middle of each edge. Each is cleared straight from
+  // the pin and opens six stages after its synchronizer, in the cycle that the carried reset lets
+  // go of the pin registers. A reset of any length, even one shorter than a cycle, has then reached
+  // the pins and every partition before the cuts reopen.
   sync_cell u_north_sync (
     .clk    (core_clk),
     .clear_n(core_rst_n),
     .d      (1'b1),
-    .q      (north_released)
+    .q      (north_synchronized)
   );
 
   sync_cell u_south_sync (
     .clk    (core_clk),
     .clear_n(core_rst_n),
     .d      (1'b1),
-    .q      (south_released)
+    .q      (south_synchronized)
   );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      north_release_stage <= '0;
+      south_release_stage <= '0;
+    end else begin
+      north_release_stage <= {north_release_stage[4:0], north_synchronized};
+      south_release_stage <= {south_release_stage[4:0], south_synchronized};
+    end
+  end
+
+  assign north_released = north_release_stage[5];
+  assign south_released = south_release_stage[5];
 
   // west end, for the BIST sequencer
   always_ff @(posedge core_clk) begin

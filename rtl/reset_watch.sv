@@ -1,7 +1,8 @@
 // Tells the simulator's checks when a reset has acted. The simulator may start every register at
 // any value, those of the reset pipelines too, so a reset counts only once it has been low for
-// longer than any reset pipeline is deep. known follows HISTORY clocks later, for checks that look
-// that far back. Only assertions read it, so synthesis keeps nothing of it.
+// longer than any reset pipeline is deep. Every reset, however short, restarts the history, and
+// known follows HISTORY clocks after its release, so checks that look that far back never reach
+// across a reset. Only assertions read it, so synthesis keeps nothing of it.
 module reset_watch #(
   parameter int HISTORY = 0
 ) (
@@ -23,11 +24,12 @@ module reset_watch #(
       end else begin
         seen <= 1'b1;
       end
+      clocks_since <= 0;
     end else begin
       low_cycles <= 0;
-    end
-    if (seen && clocks_since < HISTORY) begin
-      clocks_since <= clocks_since + 1;
+      if (clocks_since < HISTORY) begin
+        clocks_since <= clocks_since + 1;
+      end
     end
   end
 

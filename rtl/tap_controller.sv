@@ -205,20 +205,24 @@ module tap_controller (
     end
   end
 
-  // snapshot handshake
+  // trst_n clears the tck half of the snapshot handshake, and the core half follows within three
+  // core_clk cycles, so from then on the loop holds exactly one toggle whether or not tck ran.
   sync_cell u_ack_sync (
     .clk    (tck),
-    .clear_n(1'b1),
+    .clear_n(trst_n),
     .d      (snapshot_ack),
     .q      (ack_synced)
   );
 
   assign copy_enable = (ack_synced == snapshot_request);
 
-  always_ff @(posedge tck) begin
-    if (state == TEST_LOGIC_RESET) begin
+  // The request holds in Test-Logic-Reset, because a toggle whose acknowledge is still on its way
+  // back must not be dropped there. Holding also keeps its input steady when trst_n is released
+  // with tms high.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       snapshot_request <= 1'b0;
-    end else if (copy_enable) begin
+    end else if (copy_enable && state != TEST_LOGIC_RESET) begin
       snapshot_request <= !snapshot_request;
     end
   end

@@ -17,6 +17,10 @@ module kpalime_dm_tb;
   // no RX beat is offered this long after core reset ends
   localparam int RESET_SETTLE_CYCLES = 64;
 
+  // The core reset reaches the partitions through two synchronizer stages and six registers, so
+  // tx_in_ready stays low for at least this many rising edges after core_rst_n rises.
+  localparam int RESET_RELEASE_EDGES = 8;
+
   // each sweep block goes out this many times in a row, so that every engine gets it
   localparam int SWEEP_COPIES = PARTITIONS * ENGINES;
 
@@ -26,6 +30,7 @@ module kpalime_dm_tb;
 
   localparam logic [39:0] MASK_ALL = {40{1'b1}};
   localparam logic [39:0] MASK_TWO = {8{5'b00011}};
+  localparam logic [39:0] MASK_ONE = {8{5'b00001}};
 
   // ports
   logic                       core_clk = 1'b0;
@@ -104,6 +109,13 @@ module kpalime_dm_tb;
   event tap_dr_captured;
   bit tap_busy = 1'b0;
 
+  // core reset edges, also for pulses between two samples
+  real reset_fall_time = -1.0;
+  real reset_rise_time = -1.0;
+  real clock_rise_time = -1.0;
+  real sample_time = -1.0;
+  int release_edges = 1000;
+
   // TX source
   typedef enum int {SOURCE_RANDOM, SOURCE_EDGE, SOURCE_CASES, SOURCE_SWEEP} source_t;
   logic [319:0] config_queue [$];
@@ -136,6 +148,7 @@ module kpalime_dm_tb;
   int rx_beats = 0;
   int rx_last_cycle [2] = '{-100, -100};
   bit rx_overflow_allowed = 1'b0;
+  bit rx_once = 1'b0;
 
   // model of the visible state
   bit tables_valid = 1'b0;
@@ -190,6 +203,7 @@ module kpalime_dm_tb;
   } tap_state_t;
 
   tap_state_t tap_state = TAP_RESET;
+  bit tck_running = 1'b1;
 
   // failures
   function automatic void fail(input string message);
@@ -216,12 +230,18 @@ module kpalime_dm_tb;
     end
   end
 
+  // tck stops low while tck_running is clear
   initial begin
     #7.3;
     forever begin
-      #20.0 tck = ~tck;
+      #20.0;
+      if (tck_running || tck) tck = ~tck;
     end
   end
+
+  always @(posedge core_clk) clock_rise_time = $realtime;
+  always @(negedge core_rst_n) reset_fall_time = $realtime;
+  always @(posedge core_rst_n) reset_rise_time = $realtime;
 
   // tdo changes on the falling edge of tck only
   always @(tdo) begin
@@ -480,11 +500,23 @@ module kpalime_dm_tb;
     logic [95:0] amp;
     logic error;
     rx_expect_t rx_entry;
+    bit reset_fell;
 
     cycle++;
+    reset_fell = reset_fall_time > sample_time;
 
-    // core reset seen
-    if (!core_rst_n && reset_before) begin
+    // rising edges since core_rst_n rose
+    if (!core_rst_n) begin
+      release_edges = 0;
+    end else if (reset_rise_time > sample_time) begin
+      release_edges = (reset_rise_time < clock_rise_time) ? 1 : 0;
+    end else if (release_edges < 1000) begin
+      release_edges++;
+    end
+    sample_time = $realtime;
+
+    // core reset seen, however short
+    if ((!core_rst_n && reset_before) || reset_fell) begin
       tx_expect.delete();
       rx_expect.delete();
       tables_valid = 1'b0;
@@ -497,8 +529,9 @@ module kpalime_dm_tb;
       bist_hold_pending = 1'b0;
     end
 
-    // beat taken at the last rising edge
-    taken = tx_in_valid && ready_before && core_rst_n && reset_before;
+    // Beat taken at the last rising edge. In a cycle in which core_rst_n fell, either the reset came
+    // first and ready was low at the edge, or it came after and cleared the beat.
+    taken = tx_in_valid && ready_before && core_rst_n && reset_before && !reset_fell;
     config_now = taken && tx_in_config;
     if (taken) begin
       tx_offered = 1'b0;
@@ -526,6 +559,10 @@ module kpalime_dm_tb;
 
     // ready rules
     if (reset_done && !core_rst_n && tx_in_ready !== 1'b0) fail("tx_in_ready high while core_rst_n is low");
+    if (reset_done && core_rst_n && release_edges <= RESET_RELEASE_EDGES && tx_in_ready !== 1'b0) begin
+      fail($sformatf("tx_in_ready high %0d rising edges after core_rst_n rose, before the reset reached every partition",
+                     release_edges));
+    end
     if (config_now && tx_in_ready !== 1'b0) fail("tx_in_ready high in the cycle after a configuration beat was taken");
     if (config_window >= 0 && !config_now && tx_in_ready === 1'b1) begin
       window_end[config_window] = cycle;
@@ -568,8 +605,9 @@ module kpalime_dm_tb;
     end
 
     // RX source for the next rising edge
-    if (rx_on && !(rx_idle_period > 0 && cycle % rx_idle_period == rx_idle_phase)
-        && cycle + 1 - rx_last_cycle[rx_beats % 2] >= rx_gap) begin
+    if (rx_once || (rx_on && !(rx_idle_period > 0 && cycle % rx_idle_period == rx_idle_phase)
+        && cycle + 1 - rx_last_cycle[rx_beats % 2] >= rx_gap)) begin
+      rx_once = 1'b0;
       rx_entry.cycle = cycle + 1;
       rx_entry.tables_invalid = core_rst_n && !tables_valid && !in_window(cycle + 1);
       rx_entry.overflow_allowed = rx_overflow_allowed;
@@ -709,6 +747,25 @@ module kpalime_dm_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Core reset of LOW_NS, falling FALL_NS after a falling edge of core_clk. Both sources stop at the
+  // fall and the TX source drops its offered beat, so no beat from before the reset is sent again.
+  task automatic core_reset_pulse(input real fall_ns, input real low_ns);
+    @(cycle_done);
+    #(fall_ns);
+    core_rst_n = 1'b0;
+    payload_on = 1'b0;
+    rx_on = 1'b0;
+    tx_offered = 1'b0;
+    config_queue.delete();
+    #0.01;
+    if (tx_in_ready !== 1'b0 || tx_out_valid !== 1'b0 || rx_out_valid !== 1'b0) begin
+      fail($sformatf("ready %b, tx_out_valid %b, rx_out_valid %b just after core_rst_n fell", tx_in_ready,
+                     tx_out_valid, rx_out_valid));
+    end
+    #(low_ns - 0.01);
+    core_rst_n = 1'b1;
+  endtask
+
   // trst_n low across two rising edges of tck, for a simulator that starts the TAP unknown
   task automatic power_on();
     core_rst_n = 1'b0;
@@ -720,6 +777,41 @@ module kpalime_dm_tb;
     core_reset_release();
     reset_done = 1'b1;
     wait_ready(200, "after power-on reset");
+  endtask
+
+  // Power-up with tck held low: trst_n and core_rst_n low with core_clk running, both released
+  // with tms high, and tck started only after the table load if LOAD is set.
+  task automatic power_up_tck_stopped(input bit load);
+    tck_running = 1'b0;
+    while (tck !== 1'b0) @(cycle_done);
+
+    // A simulator applies an asynchronous reset at its falling edge, and tck gives no edge here, so
+    // both resets go high first, also at the start of the run, where they start low.
+    @(cycle_done);
+    #0.1;
+    core_rst_n = 1'b1;
+    trst_n = 1'b1;
+    @(cycle_done);
+    #0.1;
+    core_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    wait_cycles(40);
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    wait_cycles(4);
+    core_reset_release();
+    reset_done = 1'b1;
+    wait_ready(200, "after power-up");
+    if (load) load_tables();
+  endtask
+
+  // the first rising edge of tck leaves Test-Logic-Reset
+  task automatic tck_start();
+    tms = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
+    tap_state = TAP_IDLE;
   endtask
 
   // TAP
@@ -1181,22 +1273,140 @@ module kpalime_dm_tb;
     drain(2000);
   endtask
 
+  task automatic run_short_reset();
+    // Fall and low time in core_clk periods, the fall counted from a falling edge. The first two
+    // pulses lie between two edges, before and after a rising edge.
+    real fall_periods [7] = '{0.14, 0.56, 0.14, 0.35, 0.7, 0.14, 0.42};
+    real low_periods [7] = '{0.28, 0.35, 1.0, 2.0, 3.0, 4.0, 6.0};
+    power_on();
+    full_load();
+    load_tables();
+    for (int i = 0; i < 7; i++) begin
+      // reset with blocks in flight both ways
+      wait_tx_outputs(20, 2000);
+      core_reset_pulse(fall_periods[i] * period_ns, low_periods[i] * period_ns);
+
+      // the first beat offered after the reset
+      config_queue.push_back(mask_beat(MASK_ONE));
+      wait_config_done(200);
+      wait_cycles(RESET_SETTLE_CYCLES);
+      load_tables();
+
+      // one engine a partition paces TX to a fifth of the beats
+      payload_on = 1'b1;
+      rx_on = 1'b1;
+      rx_gap = 10;
+      wait_tx_outputs(20, 2000);
+      measure(300);
+      $display("core reset of %0.2f cycles: TX at %0.2f amplitudes a cycle after the mask", low_periods[i],
+               tx_rate());
+      if (tx_rate() < 0.18 * 128.0 || tx_rate() > 0.22 * 128.0) begin
+        fail($sformatf("TX rate %0.2f after a core reset of %0.2f cycles and a mask of one engine a partition, expected 25.6",
+                       tx_rate(), low_periods[i]));
+      end
+
+      // full load again
+      config_queue.push_back(mask_beat(MASK_ALL));
+      wait_config_done(500);
+      wait_cycles(20);
+      full_load();
+    end
+    wait_tx_outputs(20, 2000);
+    stop_traffic();
+    drain(2000);
+    check_status(status_model(1'b0, 1'b0), 32'hffff_ffff, "after short core resets");
+  endtask
+
+  task automatic run_reset_in_flight();
+    real fall;
+    int low;
+    power_on();
+    load_tables();
+    wait_cycles(100);
+
+    // one RX beat at the second rising edge after core_rst_n falls, nothing in flight
+    core_reset_assert();
+    rx_once = 1'b1;
+    wait_cycles(12);
+    core_reset_release();
+    wait_ready(200, "after a core reset with one RX beat");
+    wait_cycles(RESET_SETTLE_CYCLES);
+    load_tables();
+    full_load();
+    wait_tx_outputs(300, 2000);
+
+    // resets of 10 to 35 cycles at random phase, traffic at full rate both ways
+    for (int r = 0; r < 4; r++) begin
+      fall = real'($urandom_range(95, 5)) / 100.0 * period_ns;
+      low = $urandom_range(35, 10);
+      $display("core reset of %0d cycles, %0.3f ns after a falling edge", low, fall);
+      core_reset_pulse(fall, low * period_ns);
+      wait_ready(200, "after a core reset in mid-traffic");
+      wait_cycles(RESET_SETTLE_CYCLES);
+      load_tables();
+      full_load();
+      wait_tx_outputs(300, 2000);
+    end
+    stop_traffic();
+    drain(2000);
+  endtask
+
+  task automatic run_tap_power_up();
+    logic [31:0] value;
+    int low;
+
+    // Three power-ups with tck held low while trst_n is low. The first starts from the simulator's
+    // start values. The others start from what the one before left when tck stopped one edge after
+    // leaving Test-Logic-Reset, in the middle of a status handshake.
+    for (int round = 0; round < 3; round++) begin
+      power_up_tck_stopped(round == 2);
+      tck_start();
+      if (round < 2) @(posedge tck);
+    end
+
+    // BIST from the first edge out of Test-Logic-Reset
+    tap_load_ir(IR_BIST);
+    do begin
+      read_bist(value);
+    end while (value[1] !== 1'b1 && value[2] !== 1'b1 && cycle < watchdog_cycles);
+    $display("BIST %h after the run, %0d cycles from the hold", value, cycle - bist_hold_cycle);
+    if (value !== 32'h00ff_0002) fail($sformatf("BIST register %h after the run, expected 00ff0002", value));
+    wait_ready(500, "after the BIST run");
+    close_bist_window();
+
+    // a core reset clears the finished run
+    low = $urandom_range(40, 8);
+    $display("core reset of %0d cycles", low);
+    core_reset_pulse(0.1, low * period_ns);
+    wait_ready(200, "after the core reset");
+    wait_cycles(100);
+    read_bist(value);
+    $display("BIST %h after the core reset", value);
+    if (value !== 32'h0000_0000) begin
+      fail($sformatf("BIST register %h after a core reset that followed a finished run, expected 00000000", value));
+    end
+    check_status(status_model(1'b0, 1'b0), 32'hffff_ffff, "after a core reset that followed a finished BIST run");
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bist") watchdog_cycles = 400000;
     wait_cycles(1);
     case (test_name)
-      "workload":    run_workload();
-      "partial":     run_partial();
-      "idle":        run_idle();
-      "table_write": run_table_write();
-      "core_reset":  run_core_reset();
-      "tap_reset":   run_tap_reset();
-      "mask_widen":  run_mask_widen();
-      "rx_errors":   run_rx_errors();
-      "bist":        run_bist();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "partial":         run_partial();
+      "idle":            run_idle();
+      "table_write":     run_table_write();
+      "core_reset":      run_core_reset();
+      "tap_reset":       run_tap_reset();
+      "mask_widen":      run_mask_widen();
+      "rx_errors":       run_rx_errors();
+      "bist":            run_bist();
+      "short_reset":     run_short_reset();
+      "reset_in_flight": run_reset_in_flight();
+      "tap_power_up":    run_tap_power_up();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);

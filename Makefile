@@ -286,9 +286,9 @@ early-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*) -j $(EARLY_CORES) --out $(BUILD)/signoff-check/$*.early
 
 # The whole sign-off: both levels from the sources to GDS, the partition's views before the top,
-# the sign-off command at each level, the partition first, the top's SRAM markers and the project's
-# own checks. It runs outside CI. A level's run writes build/signoff/LEVEL. SIGNOFF_RUN_FLAGS goes
-# to both runs: --release makes them the release runs, with the release bars and nothing open.
+# the sign-off command at each level, the partition first, and the project's own checks. It runs
+# outside CI. A level's run writes build/signoff/LEVEL. SIGNOFF_RUN_FLAGS goes to both runs:
+# --release makes them the release runs, with the release bars and nothing open.
 # SIGNOFF_CORES_LEVEL sets a level's cores, as for the checks above.
 SIGNOFF_RUN_FLAGS ?=
 signoff: | $(BUILD)
@@ -299,11 +299,9 @@ signoff: | $(BUILD)
 	partition=$$?; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(call signoff_cores,$(TOP)) $(SIGNOFF_RUN_FLAGS); \
 	top=$$?; \
-	$(MAKE) --no-print-directory check-drc-sram; \
-	markers=$$?; \
 	$(MAKE) --no-print-directory checks; \
 	own=$$?; \
-	[[ $$partition -eq 0 && $$top -eq 0 && $$markers -eq 0 && $$own -eq 0 ]]
+	[[ $$partition -eq 0 && $$top -eq 0 && $$own -eq 0 ]]
 .PHONY: signoff flow-results flow-results-bad
 
 # Continuous integration. The flow takes each level as far as it goes, and must reach the stage
@@ -455,7 +453,7 @@ CHECK_CLOCKS_$(TOP) := core_clk tck
 # a run that left none.
 VERDICTS := $(CHECKS)/verdicts
 BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat engine tap dematcher top-smoke power \
-  sram-enable drc-sram
+  sram-enable
 OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
 BAD_RUNS := $(addprefix bad-,$(BAD_CHECKS))
 CHECK_INPUTS = $(SRAM_LIBS) $(foreach level,$(LEVELS),$(CHECKS)/layout/$(level).v $(CHECKS)/final/$(level).v $(FLAT)/$(level).v)
@@ -511,7 +509,7 @@ bad-power: own-check-sram-enable
 endif
 
 .PHONY: checks checks-bad checks-all check-inputs $(OWN_CHECKS) $(OWN_RUNS) $(BAD_RUNS) $(foreach check,$(BAD_CHECKS),check-$(check)-bad) \
-  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed check-drc-sram case-unknown-select
+  equiv-partition equiv-top equiv-layout-partition equiv-layout-top synth-top-boxed case-unknown-select
 
 # gate-level netlist of a level's latest layout database
 $(CHECKS)/layout/%.v: $(check_input_force)
@@ -874,28 +872,6 @@ check-sram-enable-bad:
 	@mkdir -p $(POWER)/bad
 	$(MAKE) --no-print-directory check-sram-enable POWER_IDLE=$(POWER)/workload POWER_SUMMARY=$(POWER)/bad
 
-# Markers of the top's deck that belong to the kit's SRAMs, which the deck checks at the top and the
-# partition's own run takes as black boxes. Every marker of these rules must lie inside an SRAM
-# outline. It reads a whole top run's drc folder, so the sign-off target runs it after that run.
-# It judges only the markers of the windows that the deck ran, and it takes a marker inside an
-# outline as the SRAM's own, which a wire ending on an SRAM pin would also be.
-DRC_SRAM_DIR ?= $(BUILD)/signoff/$(TOP)/drc
-DRC_SRAM_GDS ?= $(call flow_results,$(TOP))/6_final.gds
-DRC_SRAM_RULES ?= M4.W.3 M4.S.2
-DRC_SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
-check-drc-sram:
-	$(PYTHON) checks/drc_sram_markers.py --drc $(DRC_SRAM_DIR) --gds $(DRC_SRAM_GDS) --lef $(DRC_SRAM_LEFS) \
-	  --rules $(DRC_SRAM_RULES)
-
-$(CHECKS)/drc-sram/small_top.gds: $(CHECK_CASES)/drc_sram/make_layout.py
-	@mkdir -p $(@D)
-	$(PYTHON) $< $@
-
-# markers all inside the small layout's SRAMs, which must pass, then one on its M4 wire
-check-drc-sram-bad: $(CHECKS)/drc-sram/small_top.gds
-	$(MAKE) --no-print-directory check-drc-sram DRC_SRAM_DIR=$(CHECK_CASES)/drc_sram/inside DRC_SRAM_GDS=$<
-	$(MAKE) --no-print-directory check-drc-sram DRC_SRAM_DIR=$(CHECK_CASES)/drc_sram/wiring DRC_SRAM_GDS=$<
-
 # Every check must fail on its bad input, with the message that names the fault.
 BAD_EXPECT_slvt := FAIL slvt: whole design
 BAD_EXPECT_gating := FAIL gating: whole design
@@ -914,7 +890,6 @@ BAD_EXPECT_dematcher := FAIL case 1: got 1 00000000000000000000, expected 0 d452
 BAD_EXPECT_top-smoke := FAIL mask refused, previous kept (cycle 3252)
 BAD_EXPECT_power := FAIL power: partial power
 BAD_EXPECT_sram-enable := first: idle: partition 0 engine 0
-BAD_EXPECT_drc-sram := M4.W.3 marker (40.0, 15.0) to (40.0, 15.072) lies outside every SRAM outline
 checks-bad:
 	$(call run_checks,$(BAD_RUNS))
 

@@ -40,9 +40,18 @@ extraction. These items are open:
 * The top's whole sign-off run was not repeated on these layouts. Release 1.0's run on the
   earlier layouts (signoff-top-6, release-1) passed power, IR, gate-level simulation,
   crossings, LVS and the rest.
-* DRC at the top. Release 1.0's run left 5,569 markers of M4.W.3 and 120 of M4.S.2, each
-  inside one of the 120 kit SRAM layouts (``make check-drc-sram``). The SRAM layouts are
-  unchanged.
+* DRC at the top. Release 1.0's run left 5,569 markers of M4.W.3 and 120 of M4.S.2 inside
+  the 120 SRAM outlines. The kit has no layout of either SRAM, so their cells are empty and
+  every M4 shape there is the partition's own. The grid's M4-M5 landings on the SRAMs' M4
+  supply pins were 0.096 um tall, four times M4's minimum width, which M4.W.3 forbids.
+  Where an M5 strap straddles the west edge of an SRAM column, the grid also landed a
+  partial piece on the pin's end, 0.024 um from the router's wire on the signal pin beside
+  it, below M4.S.2's 40 nm. The partition's own run does not count them, because the
+  sign-off command draws its own level's macros as their LEF pins and drops markers there.
+  The grid now draws each landing 0.072 um tall with one V4 bar and leaves out the partial
+  ones, and the flow's deck finds no M4.W.3, M4.S.2 or M4.S.3 marker on a clip of six SRAMs
+  of the new partition GDS. The top's sign-off deck has not yet run on layouts with the
+  redrawn landings.
 
 The README's Closed and open section keeps the same list. Where a section below gives
 release 1.0's figures (flow-5's partition, flow-7's top), no run has repeated them on the

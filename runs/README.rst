@@ -387,7 +387,7 @@ give that figure.
    * - signoff-top-5
      - top
      - 1ff13ff (layout of clock-1, trial 4)
-     - sign-off --only drc; M6.W.2 gone, M4 markers all inside SRAM outlines (own check)
+     - sign-off --only drc; M6.W.2 gone, M4 markers all from the partition grid's SRAM supply landings
      - -
      - -
      - -

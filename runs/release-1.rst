@@ -82,12 +82,13 @@ items that ``signoff/pending`` lists as 'tool:' rows fail here::
     SIGNOFF FAIL kpalime_dm (not signed off): 28 passed; failed: drc, slack; not applicable:
           frozen, antenna, rebuilt, faults
 
-Both failures are the figures of runs/signoff-top-6.rst to the endpoint and the marker, and
-both are the pending rows' causes: the command's extraction reads the clock trunk's 0.16 um
-M6 runs at the kit's one width a layer, and the M4 markers lie inside the kit's SRAM layouts
-nested in the partition's GDS. The flow's own timing of the same layout (+1.19 ps setup,
-+8.47 ps hold) and flat timing through both levels pass (runs/ci-4.rst), and ``make
-check-drc-sram`` is the stand-in for the markers (below).
+Both failures are the figures of runs/signoff-top-6.rst to the endpoint and the marker.
+The slack misses are the pending row's cause, since the command's extraction reads the clock
+trunk's 0.16 um M6 runs at the kit's one width a layer. The flow's own timing of the same
+layout (+1.19 ps setup, +8.47 ps hold) and flat timing through both levels pass
+(runs/ci-4.rst). The M4 markers are no fault of the command. The kit's SRAM cells are
+empty, and the markers come from the partition grid's landings on the SRAMs' M4 supply pins
+(runs/signoff-top-1.rst). ``make check-drc-sram`` stood in for them (below).
 
 New against signoff-top-6: levels passed (it found the partition's release run above,
 ``build/signoff/shaping_partition/report.json says PASS``), and record passed 27 of 27
@@ -126,6 +127,9 @@ SRAM markers and own checks
 
     pass drc-sram M4.W.3: 5569 markers, each inside one of 120 SRAM outlines
     pass drc-sram M4.S.2: 120 markers, each inside one of 120 SRAM outlines
+
+The check tests only that each marker lies inside an SRAM outline, and that does not tell
+them from the project's own wiring there.
 
 The own checks (``make checks``), 04:41 to 05:10: 13 passed, 0 failed (check-slvt,
 check-gating, check-known, check-scan, check-scan-top, check-bist, equiv, equiv-layout,

@@ -62,13 +62,21 @@ shorts          the top's M5 line ends run 11 nm past a partition    partition p
                 pin's inner end into the partition's blocked M5      deep instead of four
 drc M6.W.2      every marker lies on a landing row: the via stack's  the M6 pad is split into bars of
                 M6 pad is as tall as the 1.5 um M8 strap             0.6 um, 0.3 um apart
-drc M4.*        every marker lies inside one of the 120 SRAM         none in the design; see below
-                outlines
+drc M4.*        the partition grid's M4-M5 landings on the SRAMs'    none in this run; see below
+                supply pins, inside the 120 SRAM outlines
 levels          the partition's GDS was rebuilt after its last       a whole run of the partition on
                 whole run                                            the GDS that the top uses
 ==============  ===================================================  ==================================
 
-The M4 markers are in the kit's SRAM layout. The partition's own run treats the kit's
-SRAMs as black boxes and checks only the spacing to their metal, but the top reads the
-partition's GDS with the SRAMs inside it and runs the deck over their layout. The deck was
-not run again on the rebuilt top, because one top run of DRC takes about two hours.
+The M4 markers are the project's own drawing. The kit has no layout of either SRAM, so the
+SRAM cells are empty in the partition's GDS and every M4 shape inside an outline comes from
+the partition's flow. The grid lands its M5 straps on the SRAMs' M4 supply pins with vias
+drawn to the strap-pin intersection, 0.216 x 0.096 um, and 0.096 um is four times M4's
+minimum width, which M4.W.3 forbids. Where a strap straddles the west edge of an SRAM
+column, the grid also landed a 0.112 um piece on the pin's end, 0.048 um inside the SRAM and
+0.024 um from the router's wire on the signal pin beside it, which M4.S.2 marks. The
+partition's own run passes because the sign-off command draws a macro without layout as its
+LEF pins and drops the markers on those pins, but it does so only for the level's own
+macros. The partition grid now draws each landing 0.072 um tall and leaves out the partial
+ones. The deck was not run again on the rebuilt top, because one top run of DRC takes about
+two hours.

@@ -47,6 +47,6 @@ about two hours, when the partition's whole run had been stopped by the machine 
 out of memory and needed it back. Read as they stand, those 413 windows hold no M6.W.2
 marker, where flow-3's layout (runs/signoff-top-1.rst) had 575 in the same windows. They
 hold no M4.W.3 or M4.S.2 marker either, and neither did flow-3's layout there, so the
-retry of the two tool rows says nothing yet. This is no check result: the deck did not
+retry of the two M4 rows says nothing yet. This is no check result: the deck did not
 reach its end and sign-off did not judge it, so the three drc rows stay in
 signoff/pending.

@@ -20,5 +20,8 @@ Signoff-top-5: the deck on flow-6's top
       pass drc-sram M4.W.3: 5569 markers, each inside one of 120 SRAM outlines
       pass drc-sram M4.S.2: 120 markers, each inside one of 120 SRAM outlines
 
-  so every marker of the two rules lies in a kit SRAM layout and none on the project's
-  wiring; the two rows stay as 'tool:' rows while that holds.
+  The check tests only that each marker lies inside an SRAM outline, which every one does,
+  and that does not tell them from the project's own wiring there. The SRAM cells are
+  empty, and the markers come from the partition grid's landings on the SRAMs' M4 supply
+  pins (runs/signoff-top-1.rst). The two rows stayed 'tool:' rows, which that cause does
+  not support.

@@ -73,7 +73,10 @@ only thresholds. ``make check-drc-sram`` on this run's deck output::
     pass drc-sram M4.W.3: 5569 markers, each inside one of 120 SRAM outlines
     pass drc-sram M4.S.2: 120 markers, each inside one of 120 SRAM outlines
 
-Both stay 'tool:' rows in signoff/pending. The pending row of the levels check is removed.
+The check tests only that each marker lies inside an SRAM outline, and that does not tell
+them from the project's own wiring there. The markers come from the partition grid's
+landings on the SRAMs' M4 supply pins (runs/signoff-top-1.rst), though both stayed 'tool:'
+rows in signoff/pending. The pending row of the levels check is removed.
 
 Record
 ------

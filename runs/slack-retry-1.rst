@@ -86,5 +86,6 @@ Not run
 -------
 
 The deck was not run again: the GDS is the release run's (same hash) and the command is the
-same version, so its 5,569 M4.W.3 and 120 M4.S.2 markers stand from runs/release-1.rst,
-each inside an SRAM outline by ``make check-drc-sram`` there.
+same version, so its 5,569 M4.W.3 and 120 M4.S.2 markers stand from runs/release-1.rst.
+They come from the partition grid's landings on the SRAMs' M4 supply pins
+(runs/signoff-top-1.rst).

@@ -119,6 +119,14 @@ for {set round 0} {$round < 2 && [sta::worst_slack -max] < 0} {incr round} {
   reroute
 }
 
+# Slew on nets that the router drew longer than placement foresaw, buffered by the resizer on the
+# extracted wires. A second round takes the few that the first one's buffers leave.
+for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  reroute
+}
+
 # hold taken back by sizing
 if {[sta::worst_slack -min] < 0} {
   global_route -start_incremental

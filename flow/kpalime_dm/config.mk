@@ -68,6 +68,8 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/kpalime_dm/take_registers.tcl
+export TAKE_COPY_REACH = 200
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
 # Clock tree. The partitions' root gates sit at their clock pins and take the clock from a
@@ -101,11 +103,10 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export MIN_CLK_ROUTING_LAYER = M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# The last hold repair after routing aims 7 ps past zero. Sign-off reads hold at the north inputs
-# up to 4.3 ps worse than the flow (runs/clock-2.rst), since the flow picks the reference register
-# for the port budgets over both corners at once and extracts the trunk with a little less
-# coupling. Every picosecond of hold delay at FF costs about two of setup at SS there.
-export ROUTE_HOLD_MARGIN = 7
+# The last hold repair after routing aims 5 ps past zero. Sign-off reads hold at the north
+# inputs a few ps away from the flow either way, and every picosecond of hold delay at FF costs
+# about two of setup at SS there, so the ECO gives back hold buffers where setup is short.
+export ROUTE_HOLD_MARGIN = 5
 # Hold repair at the top takes SLVT buffers only (hold_cells.tcl), the threshold whose delay
 # grows least from FF to SS, since the north inputs' hold delay at FF is paid again at SS. Of
 # those, BUFx5 and BUFx8 grow least (1.87 and 1.83 times with the derates, against 1.97 for

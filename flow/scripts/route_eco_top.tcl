@@ -5,8 +5,8 @@
 # extracted wires, and the two differ by several picoseconds at the port registers. Here the
 # constraints are read after the extraction, as sign-off reads them, and the paths that then
 # miss get other thresholds of their own cells: faster for setup, slower for hold. The twins
-# share their layout, so no net is routed again and the clock trunk's fixed runs stay as they
-# are. The constraints written here go on to the finish.
+# share their layout, so only the nets of the hold buffers given back below are routed again.
+# The constraints written here go on to the finish.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -23,6 +23,50 @@ report_checks -path_delay min -format end -group_path_count 10
 # session does (runs/clock-2.rst, trial 3), so the margins cover that.
 set setup_margin 7
 set hold_margin 5
+# Hold delay given back where setup is short. Hold repair at the tree and at the route stage
+# worked on estimates and on another pick of the port reference, and left some north inputs
+# with 20 to 30 ps of hold at FF behind a chain of buffers, while sign-off read their setup up
+# to 13 ps worse than this session does. On each path whose setup is under trade_margin, one
+# hold buffer goes where every path through it keeps hold_margin after losing about
+# hold_buffer_delay, and the nets it joined are routed again.
+set trade_margin 20
+set hold_buffer_delay 15
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 0]
+set traded {}
+foreach end [find_timing_paths -path_delay max -slack_max $trade_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![string match hold* $name] || ![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    if {$name in $traded} {
+      break
+    }
+    if {[get_property $pin slack_min] >= $hold_margin + $hold_buffer_delay} {
+      lappend traded $name
+      break
+    }
+  }
+}
+puts "ECO hold buffers given back: [llength $traded]"
+if {[llength $traded] > 0} {
+  global_route -start_incremental
+  remove_buffers {*}[get_cells $traded]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  read_extraction 5_4_eco
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 set faster {R SL R L L SL}
 set slower {SL L SL R L R}
 

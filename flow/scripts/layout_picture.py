@@ -1,14 +1,11 @@
 """Picture of a routed layout, from its GDS, for the run records."""
 
 import argparse
+import re
 import sys
-from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
-
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "checks"))
-from drc_sram_markers import read_sizes  # noqa: E402
 
 # ASAP7 routing layers (GDS layer, datatype 0)
 METALS = {
@@ -18,6 +15,23 @@ METALS = {
 }
 BOUNDARY = 235
 MACRO = 1000
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+
+
+# Outline of each macro from its LEF's SIZE, with the layout's origin at its lower left corner
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.MULTILINE | re.DOTALL):
+            size = re.search(rf"^\s*SIZE ({NUMBER}) BY ({NUMBER}) ;", body, re.MULTILINE)
+            if not size or re.search(r"^\s*ORIGIN ", body, re.MULTILINE):
+                sys.exit(f"{path}: macro {name} has no SIZE, or an ORIGIN")
+            sizes[name] = (float(size[1]), float(size[2]))
+    return sizes
+
 
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")

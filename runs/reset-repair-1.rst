@@ -1,5 +1,5 @@
 Reset-repair-1: short core resets, the status crossing after a stopped tck, and the latency checks
-=================================================================================================
+==================================================================================================
 
 Three faults were found by simulating the top level against the interface document. We
 mended them in one RTL change (commit 6acc89e) and added a testbench run for each.

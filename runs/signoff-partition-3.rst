@@ -45,7 +45,7 @@ figure                                  signoff-partition-2    run 3
 ======================================  =====================  =====================
 setup at SS                             +8.33 ps               +6.12 ps
 hold (FF)                               +9.02 ps               +6.98 ps
-port registers from their mean         12.6 / 14.9 ps         9.5 ps (worst corner)
+port registers from their mean          12.6 / 14.9 ps         9.5 ps (worst corner)
 IR drop VDD / VSS                       0.31% / 0.36%          0.31% / 0.32%
 power (workload, TT)                    70.69 mW               70.34 mW
 wire length                             731,260 um             728,210 um

@@ -177,6 +177,7 @@ sign-off's reading                   trunk end  g_SS   g_FF   worst north W  set
 ===================================  =========  =====  =====  =============  =============
 release 1.0 (runs/slack-retry-1)     711.7      146.5  101.6  -89.8          -42.3 / -26.8
 release 1.1 (runs/clock-2, trial 5)  588.0      104.8  80.9   -6.7           +3.75 / +1.94
+this layout (runs/signoff-top-7)     598.0      125.2  93.1   +2.1           +0.15 / +1.35
 ===================================  =========  =====  =====  =============  =============
 
 (The trunk's end is its late arrival at SS; g is taken on each corner's worst path, in ps.)
@@ -189,10 +190,13 @@ ICGx4, so its insertion in the slow view fell from 302-361 ps to 213-253 ps (181
 142-173 in the fast view). An estimate made with release 1.0's offsets (e of 40 ps at SS
 and 21 at FF) left the worst north input at W = -45 (design review, case 4.4); the trials
 came out better because the offsets fell with the SLVT tap trees and the shorter chains.
-The two handshake inputs, whose path passes a NAND2 and an AND5 into three registers, have
-the narrowest windows. In trial 5 tx_in_valid has W = -6.7 (setup +3.75, hold +1.94), while
-every other north input has W of +11.3 or more and every south input +44.8 or more, so a
-5 ps margin on both checks is reached everywhere but at tx_in_valid.
+In this layout the take copy of the far east quarter sits beside the handshake pins and the
+ECO gives back hold buffers where setup is short (runs/signoff-top-7.rst). Taking each
+port's worst setup and worst hold (k = 1.87), every north input has W of +2.1 or more
+(tx_in_data[307]) and every south input +43.5 or more, tx_in_valid +22.9. The margin is not
+spread evenly, though. 20 north inputs have less than 5 ps of setup and 14 less than 5 ps
+of hold, the worst at +0.15 ps (tx_in_data[13], which keeps 17 ps of hold) and +1.35 ps
+(tx_in_data[281]).
 
 The reference register is the one nearest the mean in the session that reads the
 constraints, so the layout must be closed against the same pick that sign-off makes, on the

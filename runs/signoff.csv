@@ -11,19 +11,19 @@ kpalime_dm,bench_tx_latency_cycles,87
 kpalime_dm,bench_tx_partial_amplitudes_per_cycle,51.2
 kpalime_dm,bench_workload_end_ns,3226.6
 kpalime_dm,bench_workload_start_ns,1808.6
-kpalime_dm,cell_area_um2,7113.25
+kpalime_dm,cell_area_um2,7998.72
 kpalime_dm,core_area_um2,329193
 kpalime_dm,die_area_um2,333530
-kpalime_dm,excepted_endpoints,776
+kpalime_dm,excepted_endpoints,866
 kpalime_dm,exceptions,12
-kpalime_dm,hold_slack_ns,-0.026805
+kpalime_dm,hold_slack_ns,0.001348
 kpalime_dm,max_delays_ns,0.709
 kpalime_dm,period_ns,0.709
-kpalime_dm,power_mw,610.021
-kpalime_dm,setup_slack_ns,-0.042286
-kpalime_dm,synth_cells,16786
-kpalime_dm,timed_endpoints,49093
-kpalime_dm,wire_length_um,1.20379e+06
+kpalime_dm,power_mw,613.292
+kpalime_dm,setup_slack_ns,0.000147
+kpalime_dm,synth_cells,17251
+kpalime_dm,timed_endpoints,49156
+kpalime_dm,wire_length_um,1.19112e+06
 shaping_partition,bench_cycles,6115
 shaping_partition,bench_idle_end_ns,2297.1
 shaping_partition,bench_idle_start_ns,1870.3

@@ -25,37 +25,33 @@ Delivered layouts
      - layout
      - sign-off
    * - partition
-     - clock-2, scripts of commit 8e5c3ba: SLVT clock tree and gates (run clock-2)
-     - every check of the whole run passed; the record check failed on the moved wire
-       length until the figures were recorded (run signoff-partition-2)
+     - scripts of commit c2ea8ac: SLVT clock tree and gates, SRAM supply landings 0.072 um
+       tall, slew repair in the ECO
+     - SIGNOFF PASS, setup +6.12 ps, hold +6.98 ps (run signoff-partition-3)
    * - top
-     - clock-2, trial 5 (commit b2f1430): the trunk at M6's default width in 15 SLVT
-       stages, with the threshold ECO, the partition above inside
-     - slack and clocks pass (``--only`` runs of clock-2); the whole run not repeated
+     - scripts of commit 99c2221 on the RTL of commit 6acc89e: the trunk at M6's default
+       width in 15 SLVT stages, the far take copy beside the handshake pins, hold buffers
+       given back in the ECO, the partition above inside
+     - SIGNOFF PASS, setup +0.15 ps, hold +1.35 ps, no deck marker judged (run
+       signoff-top-7)
 
-The top is not signed off. On these layouts the sign-off command's slack check passes (setup
-+3.75 ps at SS, hold +1.94 ps at FF) and its clocks check passes, in the command's own
-extraction. These items are open:
+Both levels are signed off in the sign-off command's own extraction. The top's north inputs
+close with little to spare: 20 have under 5 ps of setup and 14 under 5 ps of hold at the
+sign-off corners (specification, Ports). No release run (``--release``) was made on these
+layouts.
 
-* The top's whole sign-off run was not repeated on these layouts. Release 1.0's run on the
-  earlier layouts (signoff-top-6, release-1) passed power, IR, gate-level simulation,
-  crossings, LVS and the rest.
-* DRC at the top. Release 1.0's run left 5,569 markers of M4.W.3 and 120 of M4.S.2 inside
-  the 120 SRAM outlines. The kit has no layout of either SRAM, so their cells are empty and
-  every M4 shape there is the partition's own. The grid's M4-M5 landings on the SRAMs' M4
-  supply pins were 0.096 um tall, four times M4's minimum width, which M4.W.3 forbids.
-  Where an M5 strap straddles the west edge of an SRAM column, the grid also landed a
-  partial piece on the pin's end, 0.024 um from the router's wire on the signal pin beside
-  it, below M4.S.2's 40 nm. The partition's own run does not count them, because the
-  sign-off command draws its own level's macros as their LEF pins and drops markers there.
-  The grid now draws each landing 0.072 um tall with one V4 bar and leaves out the partial
-  ones, and the flow's deck finds no M4.W.3, M4.S.2 or M4.S.3 marker on a clip of six SRAMs
-  of the new partition GDS. The top's sign-off deck has not yet run on layouts with the
-  redrawn landings.
+The top's deck judged no M4.W.3 or M4.S.2 marker. Release 1.0's 5,569 and 120 markers of
+those rules lay inside the SRAM outlines. The kit has no layout of either SRAM, so their
+cells are empty and every M4 shape there is the partition's own. The grid's M4-M5 landings
+on the SRAMs' M4 supply pins were 0.096 um tall, four times M4's minimum width, and where an
+M5 strap straddled the west edge of an SRAM column a partial landing sat 0.024 um from the
+router's wire on the signal pin beside it. The partition's own run does not count them,
+because the sign-off command draws its own level's macros as their LEF pins. The grid now
+draws each landing 0.072 um tall with one V4 bar inside its pin and leaves out the partial
+ones (run drc-landings-1).
 
-The README's Closed and open section keeps the same list. Where a section below gives
-release 1.0's figures (flow-5's partition, flow-7's top), no run has repeated them on the
-clock-2 layouts, and the figure names its run.
+Where a section below gives release 1.0's figures (flow-5's partition, flow-7's top), no
+run has repeated them on the present layouts, and the figure names its run.
 
 Outline
 -------
@@ -147,19 +143,19 @@ From the clock pin, core_clk runs on a trunk of 15 repeater stages (SLVT BUFx12f
 its default width, 114 um apart) to the partitions' root clock gates, splitting at the middle
 of the die into equal branches. Beside each root gate a tap drives the top's own registers
 nearest to that partition, through a delay chain of up to four cells that brings them to the
-partitions' mean arrival. In the sign-off command's extraction the trunk ends at 588.0 ps
-(late, SS) in run clock-2. Flat timing through both levels (``make check-flat`` on the same
-layouts) puts the registers at these arrivals:
+partitions' mean arrival. In the sign-off command's extraction the trunk ends at 598.0 ps
+(late, SS) in run signoff-top-7. Flat timing through both levels (``make check-flat`` on the
+same layouts) puts the registers at these arrivals:
 
 =========================  ======================  ======================
 registers                  SS (ps)                 FF (ps)
 =========================  ======================  ======================
-all 172,958                786.1 to 830.0          565.5 to 603.9
-partitions' means          797.7 to 810.5          577.9 to 588.1
+all 172,970                818.3 to 867.2          588.5 to 634.2
+partitions' means          830.3 to 851.6          601.8 to 618.3
 =========================  ======================  ======================
 
-The chip should therefore expect about 800 ps of insertion delay at SS and 585 ps at FF from
-the core_clk pin to the block's registers, with a spread of 43.9 ps at SS and 38.4 ps at FF
+The chip should therefore expect about 840 ps of insertion delay at SS and 610 ps at FF from
+the core_clk pin to the block's registers, with a spread of 48.9 ps at SS and 45.6 ps at FF
 against the 120 ps allowed. The latency of tck was not recorded. Coupling onto the trunk from
 the nets beside it was not analysed (design review, cases 3.6 and 4.7).
 
@@ -172,8 +168,8 @@ cycle, and they count from the mean core_clk arrival at those port registers, no
 clock pin. Sign-off takes the register at the mean arrival as the reference at each corner
 and holds every port register within 35.45 ps (5% of the period) of that mean. The chip's
 registers on the other side of these ports should therefore be clocked at the block's
-port-register arrival, about 800 ps after core_clk at SS and 585 ps at FF on the layouts of
-clock-2 (flat timing, ``make check-flat``).
+port-register arrival, about 860 ps after core_clk at SS and 620 ps at FF on the present
+layouts (sign-off's port-register mean of 859.1 ps at SS in run signoff-top-7).
 
 .. list-table::
    :header-rows: 1
@@ -230,17 +226,21 @@ specification's Ports section works through. The figures at the ports are these:
      - setup
      - hold
      - run
-   * - clock-2 trial 5 in sign-off
-     - +3.75 ps
-     - +1.94 ps at FF
-     - clock-2
-   * - clock-2 trial 5 in the flow's extraction, constraints read after it
-     - +2.82 ps
-     - +5.27 ps
-     - clock-2
+   * - present layouts in sign-off
+     - +0.15 ps
+     - +1.35 ps at FF
+     - signoff-top-7
+   * - present layouts in the flow's extraction, constraints read after it
+     - +4.08 ps
+     - +5.13 ps
+     - signoff-top-7
    * - flat, both levels, from the top's own reference register
      - met at SS and FF
      - met at SS and FF
+     - ``make check-flat`` on the present layouts
+   * - clock-2 trial 5 in sign-off
+     - +3.75 ps
+     - +1.94 ps at FF
      - clock-2
    * - release 1.0 (flow-7) in sign-off, trunk read as default-width wire
      - -42.3 ps at 684 north inputs
@@ -248,8 +248,8 @@ specification's Ports section works through. The figures at the ports are these:
      - signoff-top-6
 
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
-clock-2's trial 4 (24 of 24 items) and on flow-7, with the registers within 25.7 ps of their
-mean (signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
+the present layouts (24 of 24 items, the registers within 20.9 ps of their mean at SS,
+signoff-top-7), on clock-2's trial 4 and on flow-7 (within 25.7 ps, signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
 of their mean at SS and 14.6 ps at FF (signoff-top-3).
 
 Supply
@@ -277,26 +277,26 @@ below.
      - conditions
      - run
    * - whole block
-     - 610.02 mW
-     - TT, testbench workload, each partition at its own run's 70.79 mW, SRAMs at the
-       estimate, flow-7's layout
-     - signoff-top-6
+     - 613.29 mW
+     - TT, testbench workload, each partition at its own run's 70.34 mW, SRAMs at the
+       estimate, present layouts
+     - signoff-top-7
    * - one partition
-     - 70.79 mW
-     - sign-off power check, SRAMs at the estimate (28.5 mW), flow-5's layout
-     - signoff-5
+     - 70.34 mW
+     - sign-off power check, SRAMs at the estimate (28.9 mW), present layout
+     - signoff-partition-3
    * - standard cells, full load
-     - 489.75 mW
-     - SS, workload window, SRAMs left out, flow-7's top and flow-5's partition
-     - ci-3
+     - 520.91 mW
+     - SS, workload window, SRAMs left out, present layouts
+     - ci-11
    * - standard cells, idle
-     - 26.42 mW, 5.4% of full load
+     - 39.89 mW, 7.7% of full load
      - as above
-     - ci-3
+     - ci-11
    * - standard cells, partial load
-     - 214.93 mW, 43.9% of full load
+     - 237.62 mW, 45.6% of full load
      - as above
-     - ci-3
+     - ci-11
    * - SRAMs, full load
      - 228 mW
      - 40 x 2.5 mW and 80 x 1.6 mW, zero when disabled
@@ -308,12 +308,12 @@ and the top 1.8%. The landing points are fixed between the levels, so the partit
 run is fed only there and the top's run draws each partition's current there, and the drop
 between the top's stacks and the partition's straps is counted once.
 
-==========  =====  ================  ================  ==========  =========  ==========
+==========  =====  ================  ================  ==========  =========  ===================
 level       share  VDD               VSS               power       layout     run
-==========  =====  ================  ================  ==========  =========  ==========
-partition   0.6%   0.314%            0.304%            70.79 mW    flow-5     signoff-5
-top         1.8%   1.20% (8.41 mV)   1.36% (9.54 mV)   610.02 mW   flow-7     signoff-top-6
-==========  =====  ================  ================  ==========  =========  ==========
+==========  =====  ================  ================  ==========  =========  ===================
+partition   0.6%   0.307% (2.15 mV)  0.318% (2.22 mV)  70.34 mW    present    signoff-partition-3
+top         1.8%   1.04% (7.26 mV)   1.21% (8.44 mV)   613.29 mW   present    signoff-top-7
+==========  =====  ================  ================  ==========  =========  ===================
 
 Dynamic drop and electromigration
 were not analysed, and the kit gives no current limits to check them against (Design review,

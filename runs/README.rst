@@ -648,3 +648,80 @@ give that figure.
      - -
      - -
      - `clock-2 <clock-2.rst>`_
+   * - reset-repair-1
+     - top
+     - 6acc89e
+     - RTL repair of three reset faults; three testbench runs fail before, pass after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `reset-repair-1 <reset-repair-1.rst>`_
+   * - drc-landings-1
+     - partition
+     - 017863d
+     - SRAM supply landings redrawn; flow's deck by hand on a six-SRAM clip: no M4.W.3, M4.S.2 or M4.S.3
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `drc-landings-1 <drc-landings-1.rst>`_
+   * - signoff-partition-3 run 1
+     - partition
+     - 017863d
+     - whole sign-off: electrical failed (slew 434 ps on a detoured net), 28 passed
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `signoff-partition-3 <signoff-partition-3.rst>`_
+   * - signoff-partition-3 run 2
+     - partition
+     - c2ea8ac
+     - whole sign-off: power and ir ended in ERROR (activity build killed for memory), record missed power
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `signoff-partition-3 <signoff-partition-3.rst>`_
+   * - signoff-partition-3 run 3
+     - partition
+     - c2ea8ac
+     - whole sign-off, SIGNOFF PASS
+     - +6.12
+     - 0
+     - +6.98
+     - -
+     - 0
+     - -
+     - `signoff-partition-3 <signoff-partition-3.rst>`_
+   * - top trials 1-5
+     - top
+     - 6acc89e to 99c2221
+     - flow and --only slack per trial; last: +0.15 / +1.35
+     - -11.10 to +0.15
+     - -
+     - +1.35 to +4.45
+     - -
+     - 0
+     - -
+     - `signoff-top-7 <signoff-top-7.rst>`_
+   * - signoff-top-7
+     - top
+     - 99c2221
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.15
+     - 0
+     - +1.35
+     - -
+     - 0
+     - -
+     - `signoff-top-7 <signoff-top-7.rst>`_

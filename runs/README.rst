@@ -725,3 +725,14 @@ give that figure.
      - 0
      - -
      - `signoff-top-7 <signoff-top-7.rst>`_
+   * - ci-11
+     - both
+     - 90efa39
+     - clean-clone CI, exit 0, 18 minutes, alone; 33 passed
+     - +1.30 / +4.08
+     - 0 / 0
+     - +7.94 / +5.13
+     - -
+     - 0
+     - -
+     - `ci-11 <ci-11.rst>`_

@@ -84,8 +84,8 @@ unknown outputs after reset, scan shift, BIST, flat timing, idle and partial-loa
 SRAM enables, proofs of unreachable mutants, the engine's unit bench with its clock-gate
 check, the TAP, dematcher and top smoke unit benches, layout integrity, equivalence and the
 flow's results, 16 passed, and 17 of 17 bad inputs caught), the integration notes, release
-1.0 at commit a5448c3 (runs/release-1.rst), and CI, last run on a clean clone as recorded in
-runs/ci-11.rst.
+1.0 at commit a5448c3 (runs/release-1.rst), and CI, which passed on a clean clone of commit
+90efa39 with exit status 0 in 18 minutes, 33 of 33 parts (runs/ci-11.rst).
 
 Open:
 

@@ -9,6 +9,7 @@ input are no longer among them.
 ==========================================  =====================================
 part                                        result
 ==========================================  =====================================
+synthesis                                   83,728 cells a partition
 flows to GDS, last flow reports             partition +1.30 / +7.94 ps,
                                             top +4.08 / +5.13 ps, no router
                                             violation

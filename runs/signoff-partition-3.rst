@@ -51,8 +51,10 @@ power (workload, TT)                    70.69 mW               70.34 mW
 wire length                             731,260 um             728,210 um
 mutants, all / control                  passed                 93.3% / 95.0%
 deck                                    passed                 passed (66 of 330 windows)
+coverage, lines / branches              -                      99.7% / 99.6%
 ======================================  =====================  =====================
 
 The deck ran on 66 of the partition's 330 windows and, as before, draws the SRAMs as their
 LEF pins. The redrawn landings are judged without them at the top (runs/signoff-top-7.rst).
+The run's figures also give the partial-load pacing of the testbench (bench_tx_partial_amplitudes_per_cycle=51.2).
 The record check passed against runs/signoff.csv, so no figures were recorded.

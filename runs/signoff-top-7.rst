@@ -82,3 +82,10 @@ Taking each port's worst setup and hold on the sign-off files of this layout, 20
 have under 5 ps of setup and 14 under 5 ps of hold. tx_in_data[13] has +0.15 ps of setup with
 17 ps of hold at FF, so a trade margin above 20 ps would have given it a buffer back. That
 was not tried, because it needs another layout and another whole run.
+
+The give-back step judges each buffer alone: it takes the first hold buffer on a path whose
+every path keeps 20 ps of hold, and skips a path that already lost one. A path that runs
+through two buffers chosen on behalf of two other paths can still lose both. The ECO's later
+threshold swaps for hold and this run's hold of +1.35 ps show that it did not break hold
+here, but the guard is not a bound. It was left as it is, because changing it changes the
+layout that was signed off.

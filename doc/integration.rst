@@ -40,15 +40,11 @@ close with little to spare: 20 have under 5 ps of setup and 14 under 5 ps of hol
 sign-off corners (specification, Ports). No release run (``--release``) was made on these
 layouts.
 
-The top's deck judged no M4.W.3 or M4.S.2 marker. Release 1.0's 5,569 and 120 markers of
-those rules lay inside the SRAM outlines. The kit has no layout of either SRAM, so their
-cells are empty and every M4 shape there is the partition's own. The grid's M4-M5 landings
-on the SRAMs' M4 supply pins were 0.096 um tall, four times M4's minimum width, and where an
-M5 strap straddled the west edge of an SRAM column a partial landing sat 0.024 um from the
-router's wire on the signal pin beside it. The partition's own run does not count them,
-because the sign-off command draws its own level's macros as their LEF pins. The grid now
-draws each landing 0.072 um tall with one V4 bar inside its pin and leaves out the partial
-ones (run drc-landings-1).
+The kit has no layout of either SRAM, so every M4 shape inside an SRAM outline is the
+partition's own. The grid draws each SRAM supply landing 0.072 um tall inside its pin, and
+none where a strap straddles the edge of an SRAM column (run drc-landings-1). The sign-off
+command draws a level's own macros as their LEF pins, so those shapes are judged in the
+top's run, not in the partition's.
 
 Where a section below gives release 1.0's figures (flow-5's partition, flow-7's top), no
 run has repeated them on the present layouts, and the figure names its run.
@@ -238,19 +234,10 @@ specification's Ports section works through. The figures at the ports are these:
      - met at SS and FF
      - met at SS and FF
      - ``make check-flat`` on the present layouts
-   * - clock-2 trial 5 in sign-off
-     - +3.75 ps
-     - +1.94 ps at FF
-     - clock-2
-   * - release 1.0 (flow-7) in sign-off, trunk read as default-width wire
-     - -42.3 ps at 684 north inputs
-     - -26.8 ps at FF at 214 endpoints
-     - signoff-top-6
 
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
 the present layouts (24 of 24 items, the registers within 20.9 ps of their mean at SS,
-signoff-top-7), on clock-2's trial 4 and on flow-7 (within 25.7 ps, signoff-top-6). On the earlier flow-5 layout the 1,428 registers lay within 25.6 ps
-of their mean at SS and 14.6 ps at FF (signoff-top-3).
+signoff-top-7).
 
 Supply
 ------

@@ -290,6 +290,9 @@ bits     content
 31..24   zero
 =======  ==================================================================
 
+The BIST register shows the run as it was up to eight rising edges of ``tck`` before the
+capture, as STATUS does, and shows only the run of the last Update-IR with BIST.
+
 A BIST run holds traffic as a table write does, waits until every engine is empty, and
 then runs March C- on each partition's 15 SRAMs in turn, partition 0 first, at core_clk.
 Loading another instruction or resetting the TAP aborts the run. Any run that reaches

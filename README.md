@@ -19,33 +19,15 @@ from those layouts unless a row says otherwise.
 **Both levels are signed off.** The partition's whole sign-off run ended in SIGNOFF PASS
 with setup +6.12 ps and hold +6.98 ps (runs/signoff-partition-3.rst, run 3). The top's whole
 run, with `--record`, ended in SIGNOFF PASS with setup +0.15 ps and hold +1.35 ps, and its
-deck judged no marker (runs/signoff-top-7.rst). Release 1.0's top had failed its slack
-(-42.3 / -26.8 ps) and two deck rules.
+deck judged no marker (runs/signoff-top-7.rst). What changed from one layout to the next,
+and why, is in the run records listed in `runs/README.rst` and in the commit messages.
 
-Since the layouts of commit b2f1430 (runs/clock-2.rst):
+**Release 1.0 is commit a5448c3** (runs/release-1.rst), with the partition signed off and
+the top not. Its figures are in that record and in the earlier rows of `runs/README.rst`.
+No release run (`--release`) was made on the present layouts.
 
-- **RTL.** Three faults found by simulation are mended (runs/reset-repair-1.rst). A core
-  reset under about five cycles let a beat in and blocks out before the reset reached the
-  pins. The status crossing's toggle loop had no reset, so after some power-ups a core reset
-  after a finished BIST run read as aborted. The engine's latency assertions compared across
-  a reset. The testbench has a run for each (twelve runs in all).
-- **Partition grid.** The SRAM supply landings are drawn 0.072 um tall, and none sits on a
-  pin's end beside the signal pins. These two shapes were the top's 5,569 M4.W.3 and 120
-  M4.S.2 markers of release 1.0, since the kit has no SRAM layout (runs/drc-landings-1.rst).
-  The stand-in check `make check-drc-sram` and the two 'tool:' rows are gone.
-- **Partition ECO.** Slew on nets that the router drew longer than placement foresaw is
-  repaired on the extracted wires.
-- **Top.** The take copy of the far east quarter sits beside the handshake pins, and the
-  ECO gives back hold buffers where setup is short (runs/signoff-top-7.rst).
-
-**Release 1.0 is commit a5448c3** (runs/release-1.rst): the partition signed off, the top
-open on its slack and the two deck rows. Its figures are in that record and in the earlier
-rows of `runs/README.rst`. No release run (`--release`) was made on the present layouts.
-
-**RTL freeze.** The RTL last changed at commit 6acc89e, for the three faults above, each
-shown by a failing testbench run (runs/reset-repair-1.rst). The freeze declared at commit
-7311b27 holds again from there: a later RTL change needs a reason from a report, a review or
-a failing test.
+**RTL freeze.** The RTL is frozen at commit 6acc89e (runs/reset-repair-1.rst). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets
 

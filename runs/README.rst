@@ -736,3 +736,14 @@ give that figure.
      - 0
      - -
      - `ci-11 <ci-11.rst>`_
+   * - ci-12
+     - both
+     - a0aa358
+     - clean-clone CI, exit 0, 20 minutes, alone; 33 passed
+     - +1.28 / +4.08
+     - 0 / 0
+     - +7.94 / +5.13
+     - -
+     - 0
+     - -
+     - `ci-12 <ci-12.rst>`_

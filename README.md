@@ -67,7 +67,8 @@ SRAM enables, proofs of unreachable mutants, the engine's unit bench with its cl
 check, the TAP, dematcher and top smoke unit benches, layout integrity, equivalence and the
 flow's results, 16 passed, and 17 of 17 bad inputs caught), the integration notes, release
 1.0 at commit a5448c3 (runs/release-1.rst), and CI, which passed on a clean clone of commit
-90efa39 with exit status 0 in 18 minutes, 33 of 33 parts (runs/ci-11.rst).
+a0aa358 with exit status 0 in 20 minutes, 33 of 33 parts (runs/ci-12.rst), with the own
+checks' figures of CI-11 (runs/ci-11.rst).
 
 Open:
 

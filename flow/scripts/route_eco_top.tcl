@@ -149,6 +149,11 @@ set guard_margin(max) $setup_margin
 swap_on_paths max $faster min $setup_margin
 swap_on_paths min $slower max $hold_margin
 
+# The hold buffers given back leave their sites empty: fill them as the route stage filled the rest
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns

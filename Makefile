@@ -421,6 +421,10 @@ check-layout-bad:
 	$(PYTHON) checks/layout_integrity.py --level bad --logs func=$(CHECK_CASES)/integrity/broken_layout.log \
 	  --pending $(CHECK_CASES)/flow_result/pending
 
+check-rows-bad:
+	$(PYTHON) checks/layout_integrity.py --level bad --logs func=$(CHECK_CASES)/integrity/empty_rows.log \
+	  --pending $(CHECK_CASES)/flow_result/pending
+
 FORCE:
 
 # ---------------------------------------------------------------------------------------------
@@ -452,7 +456,7 @@ CHECK_CLOCKS_$(TOP) := core_clk tck
 # run leaves its verdict in VERDICTS, and the summary fails on any verdict that is not a pass and on
 # a run that left none.
 VERDICTS := $(CHECKS)/verdicts
-BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout flat engine tap dematcher top-smoke power \
+BAD_CHECKS := slvt gating known scan scan-top bist equiv flow integrity layout rows flat engine tap dematcher top-smoke power \
   sram-enable
 OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
 BAD_RUNS := $(addprefix bad-,$(BAD_CHECKS))
@@ -883,6 +887,7 @@ BAD_EXPECT_equiv := counter: equivalence exit 1
 BAD_EXPECT_flow := FAIL flow bad setup
 BAD_EXPECT_integrity := constraints match nothing
 BAD_EXPECT_layout := 3 signal nets without wires
+BAD_EXPECT_rows := 596 empty row spans
 BAD_EXPECT_flat := FAIL flat: core_clk skew through the hierarchy
 BAD_EXPECT_engine := engine clock ran 10 times while disabled and empty
 BAD_EXPECT_tap := BIST started after a core reset with no new instruction

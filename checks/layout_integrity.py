@@ -1,4 +1,4 @@
-"""A finished layout's constraints, macros, supplies and routes, from the logs of layout_integrity.tcl."""
+"""A finished layout's constraints, macros, rows, supplies and routes, from the logs of layout_integrity.tcl."""
 
 import argparse
 import re
@@ -7,7 +7,7 @@ import sys
 UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] .*(not found|does nothing)")
 UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.")
 SCAN_DATA = re.compile(r"/(SI|scan_in\[\d+\])$")
-FIGURE = re.compile(r"^integrity (macros|placement|supply_pins|supply_nets|nets) (.*)$")
+FIGURE = re.compile(r"^integrity (macros|placement|rows|supply_pins|supply_nets|nets) (.*)$")
 
 
 def read(path):
@@ -60,11 +60,12 @@ def misses(lines, mode, path, geometry, scan_off):
         match = FIGURE.match(line)
         if match:
             figures[match.group(1)] = match.group(2).split()
-    if "integrity done" not in lines or len(figures) != 5:
+    if "integrity done" not in lines or len(figures) != 6:
         sys.exit(f"FAIL integrity {path}: the log ends before every figure was written")
     checks = [
         ("macros", figures["macros"], 2, "illegal macros"),
         ("placement", figures["placement"], 1, "standard-cell placement check failed"),
+        ("rows", figures["rows"], 2, "empty row spans"),
         ("supply", figures["supply_pins"], 1, "supply pins on no supply net"),
         ("supply", figures["supply_nets"], 2, "supply nets without wires"),
         ("unrouted", figures["nets"], 2, "signal nets without wires"),

@@ -1,4 +1,4 @@
-# Constraints, macros, supplies and routes of a finished layout, a figure a line for layout_integrity.py
+# Constraints, macros, rows, supplies and routes of a finished layout, a figure a line for layout_integrity.py
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
@@ -48,6 +48,47 @@ puts "integrity macros [llength $macros] illegal [llength $illegal] [lindex $ill
 # standard-cell legality
 set status [catch {check_placement -verbose} message]
 puts "integrity placement illegal $status"
+
+# Rows: every site of every row under a cell, a filler or a macro. Rows of one height, keyed by
+# their lower edge; a span left empty is counted once, by where it starts.
+set spans [dict create]
+set height 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  set height [expr {[$box yMax] - [$box yMin]}]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$height > 0 && $y < [$box yMax]} {incr y $height} {
+    if {[dict exists $spans $y]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set empty {}
+dict for {y row_spans} $spans {
+  set cells [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  foreach span $row_spans {
+    lassign $span from to
+    set reach $from
+    foreach cell $cells {
+      lassign $cell left right
+      if {$right <= $from || $left >= $to} {
+        continue
+      }
+      if {$left > $reach} {
+        lappend empty "x=[expr {$reach / double([$block getDefUnits])}],y=[expr {$y / double([$block getDefUnits])}]"
+      }
+      set reach [expr {max($reach, $right)}]
+    }
+    if {$reach < $to} {
+      lappend empty "x=[expr {$reach / double([$block getDefUnits])}],y=[expr {$y / double([$block getDefUnits])}]"
+    }
+  }
+}
+puts "integrity rows [dict size $spans] empty [llength $empty] [lindex $empty 0]"
 
 # Supplies: every supply pin of every instance on a supply net, and every supply net wired
 set open {}

@@ -29,11 +29,11 @@ Delivered layouts
        tall, slew repair in the ECO
      - SIGNOFF PASS, setup +6.12 ps, hold +6.98 ps (run signoff-partition-3)
    * - top
-     - scripts of commit 99c2221 on the RTL of commit 6acc89e: the trunk at M6's default
+     - scripts of commit 2dcfa74 on the RTL of commit 6acc89e: the trunk at M6's default
        width in 15 SLVT stages, the far take copy beside the handshake pins, hold buffers
-       given back in the ECO, the partition above inside
+       given back in the ECO and their sites filled, the partition above inside
      - SIGNOFF PASS, setup +0.15 ps, hold +1.35 ps, no deck marker judged (run
-       signoff-top-7)
+       signoff-top-8)
 
 Both levels are signed off in the sign-off command's own extraction. The top's north inputs
 close with little to spare: 20 have under 5 ps of setup and 14 under 5 ps of hold at the
@@ -165,7 +165,7 @@ clock pin. Sign-off takes the register at the mean arrival as the reference at e
 and holds every port register within 35.45 ps (5% of the period) of that mean. The chip's
 registers on the other side of these ports should therefore be clocked at the block's
 port-register arrival, about 860 ps after core_clk at SS and 620 ps at FF on the present
-layouts (sign-off's port-register mean of 859.1 ps at SS in run signoff-top-7).
+layouts (sign-off's port-register mean of 859.1 ps at SS in run signoff-top-8).
 
 .. list-table::
    :header-rows: 1
@@ -225,11 +225,11 @@ specification's Ports section works through. The figures at the ports are these:
    * - present layouts in sign-off
      - +0.15 ps
      - +1.35 ps at FF
-     - signoff-top-7
+     - signoff-top-8
    * - present layouts in the flow's extraction, constraints read after it
      - +4.08 ps
      - +5.13 ps
-     - signoff-top-7
+     - signoff-top-8
    * - flat, both levels, from the top's own reference register
      - met at SS and FF
      - met at SS and FF
@@ -237,7 +237,7 @@ specification's Ports section works through. The figures at the ports are these:
 
 The clocks check, which holds the port registers within 35.45 ps of their mean, passed on
 the present layouts (24 of 24 items, the registers within 20.9 ps of their mean at SS,
-signoff-top-7).
+signoff-top-8).
 
 Supply
 ------
@@ -267,7 +267,7 @@ below.
      - 613.29 mW
      - TT, testbench workload, each partition at its own run's 70.34 mW, SRAMs at the
        estimate, present layouts
-     - signoff-top-7
+     - signoff-top-8
    * - one partition
      - 70.34 mW
      - sign-off power check, SRAMs at the estimate (28.9 mW), present layout
@@ -299,7 +299,7 @@ between the top's stacks and the partition's straps is counted once.
 level       share  VDD               VSS               power       layout     run
 ==========  =====  ================  ================  ==========  =========  ===================
 partition   0.6%   0.307% (2.15 mV)  0.318% (2.22 mV)  70.34 mW    present    signoff-partition-3
-top         1.8%   1.04% (7.26 mV)   1.21% (8.44 mV)   613.29 mW   present    signoff-top-7
+top         1.8%   1.04% (7.26 mV)   1.21% (8.44 mV)   613.29 mW   present    signoff-top-8
 ==========  =====  ================  ================  ==========  =========  ===================
 
 Dynamic drop and electromigration

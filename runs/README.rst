@@ -747,3 +747,14 @@ give that figure.
      - 0
      - -
      - `ci-12 <ci-12.rst>`_
+   * - signoff-top-8
+     - top
+     - 2dcfa74
+     - ECO fills the sites of the hold buffers given back (596 empty spans to 0); whole sign-off with --record, SIGNOFF PASS
+     - +0.15
+     - 0
+     - +1.35
+     - -
+     - 0
+     - -
+     - `signoff-top-8 <signoff-top-8.rst>`_

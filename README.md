@@ -11,15 +11,15 @@ SRAMs in all) under a top level (`kpalime_dm`).
 
 The partition alone is in `runs/shaping_partition_final.png`.
 
-**The layouts here are those of commit 99c2221**, the scripts of that commit on the RTL of
+**The layouts here are those of commit 2dcfa74**, the scripts of that commit on the RTL of
 commit 6acc89e. The partition's layout dates from commit c2ea8ac and is the same under
-99c2221. Both levels are signed off on them (`SIGNOFF PASS`), and the figures below come
+2dcfa74. Both levels are signed off on them (`SIGNOFF PASS`), and the figures below come
 from those layouts unless a row says otherwise.
 
 **Both levels are signed off.** The partition's whole sign-off run ended in SIGNOFF PASS
 with setup +6.12 ps and hold +6.98 ps (runs/signoff-partition-3.rst, run 3). The top's whole
 run, with `--record`, ended in SIGNOFF PASS with setup +0.15 ps and hold +1.35 ps, and its
-deck judged no marker (runs/signoff-top-7.rst). What changed from one layout to the next,
+deck judged no marker (runs/signoff-top-8.rst). What changed from one layout to the next,
 and why, is in the run records listed in `runs/README.rst` and in the commit messages.
 
 **Release 1.0 is commit a5448c3** (runs/release-1.rst), with the partition signed off and
@@ -33,20 +33,20 @@ change needs a reason from a report, a review or a failing test.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload`, goals of the top's sign-off run (runs/signoff-top-7.rst) |
+| throughput, TX and RX | 127.66 amplitudes a cycle | 127.87 and 127.87 | testbench `test=workload`, goals of the top's sign-off run (runs/signoff-top-8.rst) |
 | partial-load pacing | 40% of line rate | 51.2 amplitudes a cycle (40.0%) | testbench `test=partial`, figures of the partition's sign-off run (runs/signoff-partition-3.rst) |
-| setup at SS, 5% OCV | 0 ps or more | partition +6.12 ps (sign-off), +1.28 ps (flow); top +0.15 ps (sign-off), +4.08 ps (flow); flat timing through both levels met | runs/signoff-partition-3.rst; runs/signoff-top-7.rst; `make check-flat` |
+| setup at SS, 5% OCV | 0 ps or more | partition +6.12 ps (sign-off), +1.28 ps (flow); top +0.15 ps (sign-off), +4.08 ps (flow); flat timing through both levels met | runs/signoff-partition-3.rst; runs/signoff-top-8.rst; `make check-flat` |
 | hold at SS and FF | 0 ps or more | partition +6.98 ps (sign-off), +7.94 ps (flow); top +1.35 ps at FF (sign-off), +5.13 ps (flow); flat met | same |
-| port budgets | north 320 ps, south 280 ps | in the constraints; port registers within 9.5 ps (partition) and 20.9 ps (top) of their mean against 35.45 ps (sign-off `clocks`) | runs/signoff-partition-3.rst; runs/signoff-top-7.rst |
+| port budgets | north 320 ps, south 280 ps | in the constraints; port registers within 9.5 ps (partition) and 20.9 ps (top) of their mean against 35.45 ps (sign-off `clocks`) | runs/signoff-partition-3.rst; runs/signoff-top-8.rst |
 | clock skew through the hierarchy | 120 ps at most | 48.9 ps at SS and 45.6 ps at FF across 172,970 registers; flat setup and hold met at SS and FF | `make check-flat` on these layouts, runs/ci-11.rst |
 | SLVT share | 28% at most | 17.70% of 795,249 instances of the routed layouts | `make check-slvt` on these layouts, runs/ci-11.rst |
 | flops behind clock gates | 95% at least | 99.18% of 173,067 flops of the synthesized netlists, gates at all three levels | `make check-gating` on these layouts, runs/ci-11.rst |
 | idle power | 15% of full load at most | 7.7% (39.89 of 520.91 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power` on these layouts, runs/ci-11.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
 | partial-load power | 50% of full load at most | 45.6% (237.62 mW) | `make check-power` on these layouts, runs/ci-11.rst |
 | SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable` on these layouts, runs/ci-11.rst |
-| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.32% on VSS; top 1.04% on VDD and 1.21% on VSS (sign-off) | runs/signoff-partition-3.rst; runs/signoff-top-7.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20; four of the five survivors are proved unreachable and the fifth (an engine gate held open) is caught by `make check-engine` | runs/signoff-partition-3.rst, runs/signoff-top-7.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
-| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/signoff-partition-3.rst, runs/signoff-top-7.rst |
+| static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.32% on VSS; top 1.04% on VDD and 1.21% on VSS (sign-off) | runs/signoff-partition-3.rst; runs/signoff-top-8.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20; four of the five survivors are proved unreachable and the fifth (an engine gate held open) is caught by `make check-engine` | runs/signoff-partition-3.rst, runs/signoff-top-8.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
+| coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/signoff-partition-3.rst, runs/signoff-top-8.rst |
 | size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis, runs/ci-11.rst |
 
 ## Closed and open
@@ -60,12 +60,12 @@ through the TAP on the final netlists, clock trees at both levels (the partition
 the top's trunk at M6's default width in 15 stages, with taps, runs/clock-2.rst), the
 post-route ECO stages of both levels, routing and GDS at both levels with no router
 violation, the whole sign-off of both levels on these layouts (SIGNOFF PASS,
-runs/signoff-partition-3.rst and runs/signoff-top-7.rst), equivalence of both routed
+runs/signoff-partition-3.rst and runs/signoff-top-8.rst), equivalence of both routed
 netlists with their RTL, the project's own checks on these layouts (SLVT share, gated flops,
 unknown outputs after reset, scan shift, BIST, flat timing, idle and partial-load power,
 SRAM enables, proofs of unreachable mutants, the engine's unit bench with its clock-gate
 check, the TAP, dematcher and top smoke unit benches, layout integrity, equivalence and the
-flow's results, 16 passed, and 17 of 17 bad inputs caught), the integration notes, release
+flow's results, 16 passed, and 18 of 18 bad inputs caught, runs/signoff-top-8.rst), the integration notes, release
 1.0 at commit a5448c3 (runs/release-1.rst), and CI, which passed on a clean clone of commit
 a0aa358 with exit status 0 in 20 minutes, 33 of 33 parts (runs/ci-12.rst), with the own
 checks' figures of CI-11 (runs/ci-11.rst).

@@ -758,3 +758,14 @@ give that figure.
      - 0
      - -
      - `signoff-top-8 <signoff-top-8.rst>`_
+   * - ci-13
+     - both
+     - b9c06a5
+     - clean-clone CI, exit 0, 23 minutes, alone; 34 passed
+     - +1.28 / +4.08
+     - 0 / 0
+     - +7.94 / +5.14
+     - -
+     - 0
+     - -
+     - `ci-13 <ci-13.rst>`_

@@ -38,16 +38,16 @@ change needs a reason from a report, a review or a failing test.
 | setup at SS, 5% OCV | 0 ps or more | partition +6.12 ps (sign-off), +1.28 ps (flow); top +0.15 ps (sign-off), +4.08 ps (flow); flat timing through both levels met | runs/signoff-partition-3.rst; runs/signoff-top-8.rst; `make check-flat` |
 | hold at SS and FF | 0 ps or more | partition +6.98 ps (sign-off), +7.94 ps (flow); top +1.35 ps at FF (sign-off), +5.13 ps (flow); flat met | same |
 | port budgets | north 320 ps, south 280 ps | in the constraints; port registers within 9.5 ps (partition) and 20.9 ps (top) of their mean against 35.45 ps (sign-off `clocks`) | runs/signoff-partition-3.rst; runs/signoff-top-8.rst |
-| clock skew through the hierarchy | 120 ps at most | 48.9 ps at SS and 45.6 ps at FF across 172,970 registers; flat setup and hold met at SS and FF | `make check-flat` on these layouts, runs/ci-11.rst |
-| SLVT share | 28% at most | 17.70% of 795,249 instances of the routed layouts | `make check-slvt` on these layouts, runs/ci-11.rst |
-| flops behind clock gates | 95% at least | 99.18% of 173,067 flops of the synthesized netlists, gates at all three levels | `make check-gating` on these layouts, runs/ci-11.rst |
-| idle power | 15% of full load at most | 7.7% (39.89 of 520.91 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power` on these layouts, runs/ci-11.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
-| partial-load power | 50% of full load at most | 45.6% (237.62 mW) | `make check-power` on these layouts, runs/ci-11.rst |
-| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable` on these layouts, runs/ci-11.rst |
+| clock skew through the hierarchy | 120 ps at most | 48.9 ps at SS and 45.6 ps at FF across 172,970 registers; flat setup and hold met at SS and FF | `make check-flat` on these layouts, runs/ci-13.rst |
+| SLVT share | 28% at most | 17.70% of 795,249 instances of the routed layouts | `make check-slvt` on these layouts, runs/ci-13.rst |
+| flops behind clock gates | 95% at least | 99.18% of 173,067 flops of the synthesized netlists, gates at all three levels | `make check-gating` on these layouts, runs/ci-13.rst |
+| idle power | 15% of full load at most | 7.7% (39.89 of 520.91 mW, standard cells at SS), runs starting from unknown flops and the testbench's reset; by the design review's estimate (case 4.9) most of the rise from 5.4% is the leakage of the SLVT clock gates and tree buffers | `make check-power` on these layouts, runs/ci-13.rst; runs/power-1.rst and runs/unknowns-1.rst for the method |
+| partial-load power | 50% of full load at most | 45.6% (237.62 mW) | `make check-power` on these layouts, runs/ci-13.rst |
+| SRAMs enabled in idle and partial load | none, and only the enabled engines' | idle 0 of 120; partial only engines 0 and 1 of each partition | `make check-sram-enable` on these layouts, runs/ci-13.rst |
 | static IR drop at 1.25 times full load | 3% per rail (partition 0.6%, top 1.8%) | partition 0.31% on VDD and 0.32% on VSS; top 1.04% on VDD and 1.21% on VSS (sign-off) | runs/signoff-partition-3.rst; runs/signoff-top-8.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20; four of the five survivors are proved unreachable and the fifth (an engine gate held open) is caught by `make check-engine` | runs/signoff-partition-3.rst, runs/signoff-top-8.rst, runs/function-checks.rst, runs/engine-gate-1.rst |
 | coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.5% and 97.9% | signoff `coverage`, runs/signoff-partition-3.rst, runs/signoff-top-8.rst |
-| size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis, runs/ci-11.rst |
+| size | about 39,000 cells a partition | 83,728 synthesized (the specification's Size section gives the cause) | synthesis, runs/ci-13.rst |
 
 ## Closed and open
 
@@ -67,8 +67,7 @@ SRAM enables, proofs of unreachable mutants, the engine's unit bench with its cl
 check, the TAP, dematcher and top smoke unit benches, layout integrity, equivalence and the
 flow's results, 16 passed, and 18 of 18 bad inputs caught, runs/signoff-top-8.rst), the integration notes, release
 1.0 at commit a5448c3 (runs/release-1.rst), and CI, which passed on a clean clone of commit
-a0aa358 with exit status 0 in 20 minutes, 33 of 33 parts (runs/ci-12.rst), with the own
-checks' figures of CI-11 (runs/ci-11.rst).
+b9c06a5 with exit status 0 in 23 minutes, 34 of 34 parts (runs/ci-13.rst).
 
 Open:
 
